@@ -1,0 +1,450 @@
+Specification
+=============
+
+onitsha-tcon is the timing controller of a 2.13-inch six-color e-paper shelf
+label. It keeps 32 bits of state for each of the panel's 30,500 pixels, runs
+every changing pixel through a 64-frame waveform, and streams the drive levels
+to the panel's source and gate drivers. The chip is one flat IHP SG13G2 design
+with 11 SRAM macros and 61 pads, clocked at 85 MHz. What is seen at the pins is
+in :doc:`interface`. This page describes how the chip is built.
+
+Panel and throughput
+--------------------
+
+The panel has 122 rows of 250 pixels. Pixels are handled in pairs (columns 2c
+and 2c+1), so a row is 125 pairs and a frame is 15,250 pairs. The pair index is
+p = row x 125 + c. The pixel pipeline takes one pair per core cycle with no
+bubble inside a frame, so a frame takes 15,250 cycles (179.4 us) and the
+workload's ``frame_cycles`` is 15,250.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``core_clk``
+     - west pad
+     - 11.765 ns
+     - everything but the host link
+   * - ``host_clk``
+     - west pad
+     - 20 ns
+     - ``host_link`` and the ring's write port
+   * - ``src_clk``
+     - divider register, north pad
+     - 23.53 ns
+     - forwarded to the source drivers
+
+``src_clk`` is made by a register clocked on the falling edge of ``core_clk``
+that toggles only during a burst, so its edges fall in the middle of the
+``src_data`` bytes, which change on the rising edge. It is a generated clock on
+its output port.
+
+The only crossings between ``host_clk`` and ``core_clk`` are the ring's Gray
+pointers (two-flop synchronizers), the ring data (read only behind the
+synchronized write pointer), the flush handshake, the reset-state signals and
+``bist_start``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``host_link``
+     - host
+     - pad registers, byte packing, ring writes, ``host_ready``, flush request
+   * - ``target_ring``
+     - both
+     - the 2-port 512x32 ring with its pointers, synchronizers and read arbiter
+   * - ``command_parser``
+     - core
+     - packets, registers, window staging, waveform loads, ring flush
+   * - ``pixel_pipeline``
+     - core
+     - holds the units of the pixel pipeline below
+   * - ``frame_scheduler``
+     - core
+     - pair sequence, clearing pass, frame start rule, clock-gate enables
+   * - ``window_table``
+     - core
+     - staged and active window sets, the 32-way match, newest wins
+   * - ``target_fetch``
+     - core
+     - image target words from the ring, one read per cycle at most
+   * - ``state_banks``
+     - core
+     - eight 2048x64 single-port banks with their registers
+   * - ``pixel_lane`` x2
+     - core
+     - target merge, queue, truncation, DC-balance check, charge update
+   * - ``charge_table``
+     - core
+     - peak and net charge of the band's 36 transitions, for both lanes
+   * - ``waveform_table`` x2
+     - core
+     - one 512x64 single-port table per lane, loaded together
+   * - ``row_output``
+     - core
+     - row buffers, source bursts, ``src_clk``, gate-driver controls
+   * - ``mbist``
+     - core
+     - March C- on all 11 macros through their BIST ports
+
+Wrappers hold the SRAM macros (``target_ring``, ``state_bank``,
+``waveform_table``), the clock gates (``clock_gate``, around
+``sg13g2_slgcp_1``), the synchronizers (``sync_2ff``) and the reset
+synchronizers (``reset_sync``). Every other module is plain RTL.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_ring``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - packets and image targets; port A writes on host_clk, port B reads on core_clk
+   * - ``u_bank[0..7]``
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - pixel state; pair p in bank p mod 8, word p div 8; lane 0 in [31:0]
+   * - ``u_wave[0..1]``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - waveform table of each lane, same contents
+
+A_DLY and B_DLY are tied to 1. The BIST clock pins take the ungated
+``core_clk`` and BIST_EN takes ``test_mode``, so the ring's write port is
+clocked by ``core_clk`` in bist mode with no clock mux. The macros' read data is
+captured in a register placed at the macro, with no logic in between, because
+the 2048x64 bank needs 9.0 ns from clock to data at the slow corner.
+
+Pixel state word
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [2:0]
+     - source color
+   * - [5:3]
+     - target color
+   * - [11:6]
+     - phase
+   * - [12]
+     - in transition
+   * - [15:13]
+     - queue head (7 = empty)
+   * - [18:16]
+     - queue tail (7 = empty)
+   * - [31:19]
+     - charge, signed 13 bits
+
+The charge limit is at most 4,095 and a transition moves the charge by at most
+64, so 13 bits never overflow while the rule holds. The initial state is all
+zeros except the two queue fields, which are 7.
+
+Pixel pipeline
+--------------
+
+The frame scheduler issues pair p in one cycle. The window match for the pair
+runs ahead of the state read, because it does not depend on the state: it takes
+at least two stages (compare, then newest select), then the target word address
+is formed and the word is read from the ring. The pair's targets and its state
+meet in the lanes' merge stages.
+
+Bank timing is the one fixed number. If the bank of pair p samples the read at
+clock edge E, the new state of pair p is written into the same bank at edge
+E + 9 (L = 9). The write of pair p - 9 then lands in bank (p - 1) mod 8, never
+in the bank being read. Across the wrap between back-to-back frames the write
+of pair 15,250 + q - 9 lands in bank (q + 1) mod 8 while pair q of the next frame
+is read from bank q mod 8, again a different bank. L mod 8 must be neither 0
+nor 2 (15,250 mod 8 = 2), so L = 9 is the shortest value that leaves seven stages
+between the bank's output register and its write register. Frames and the
+clearing pass follow each other either with no gap or with a gap of at least
+nine cycles. ``state_banks`` holds an assertion that no bank is read and written
+in the same cycle.
+
+The stages between the read and the write, counted from the bank's read edge E:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E
+     - bank samples the read address
+   * - E + 1
+     - bank output register (at the macro)
+   * - E + 2
+     - 8:1 bank select, state arrives in the lane region
+   * - E + 3
+     - merge 1: compare target with the state, look up peak charges
+   * - E + 4
+     - merge 2: DC-balance decisions, new source, target, phase and queue;
+       waveform address register (at the table)
+   * - E + 5
+     - table samples the address
+   * - E + 6
+     - table output register (at the table)
+   * - E + 7
+     - drive: level select, charge update, phase advance
+   * - E + 8
+     - write register (at the bank)
+   * - E + 9
+     - bank samples the write
+
+The frame-due flag (some pixel in transition or with a startable queued target)
+is gathered over the pairs as they leave the drive stage. The scheduler decides
+at the moment the next frame may start: if the flag is already set, or a window
+is staged, the frame starts with no gap. Otherwise it waits until the flag of
+the frame's last pair is known (at least nine cycles later) and decides then.
+
+Window match
+~~~~~~~~~~~~
+
+Each set holds ``WINDOW_COUNT`` (32) slots of rectangle, mode, fill target and
+ring pointer. Slots are filled in arrival order, so the newest covering window
+is the highest covering slot. The match stage compares the pair's row and pair
+column with all slots at once, then picks the highest hit. For an image
+window, the pair's index inside the window is j = (row - row0) x W + (c -
+pair0), with W = pair1 - pair0 + 1 pairs. Its targets are nibbles 2(j mod 4)
+and 2(j mod 4) + 1 of the ring word at pointer base + j div 4. A multiplier of
+7 by 7 bits forms j, on a stage of its own.
+
+The staged set becomes the active set when the match stage takes pair 0 of a
+frame. The active set is cleared when the match stage has taken the frame's last
+pair. The ring space of its image windows is released once ``target_fetch`` has
+read their last word.
+
+Charge table
+~~~~~~~~~~~~
+
+The DC-balance check needs each transition's largest and smallest partial sum
+of charge steps (P and M), which no lane can find at one pair per cycle. After
+each waveform load and each band change, while frames are stopped,
+``charge_table`` reads the band's 72 words from lane 0's table and keeps P, M
+and the net sum of the 36 transitions in registers (P and M in 7 bits each).
+Each lane looks up three transitions per pair (the truncation's reverse, the
+queue head and the queue tail) in merge 1, and one more pair of lookups for
+the frame-due flag after the drive stage.
+
+Host side and ring
+------------------
+
+The ring holds packets and image targets as 32-bit words. Its pointers are 10
+bits (9 address bits and a wrap bit) and cross between the clocks in Gray code
+through ``sync_2ff`` wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pointer
+     - Domain
+     - Moves when
+   * - write
+     - host
+     - ``host_link`` writes a word
+   * - read
+     - core
+     - the parser takes a word
+   * - free
+     - core
+     - words are released: up to the oldest image window still staged,
+       active or being fetched, else up to the read pointer
+
+The host may write while write - free (synchronized) is below 504. The parser
+may read while read differs from the synchronized write pointer.
+
+A pointer is never reset by one domain alone, because a Gray pointer that jumps
+changes many bits at once in front of the other domain's synchronizer. Only a
+power-on reset (both pads low) clears the ring, and in that case neither domain
+is running. A reset of one domain is followed by a flush instead: the core walks
+its read and free pointers one step per cycle up to the write pointer, so the
+free pointer stays a legal Gray sequence. The flush is requested and
+acknowledged by a four-phase handshake through synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Host domain
+     - Core domain
+   * - 1
+     - reset (or core reset seen through a synchronizer): ``flush_req`` = 1,
+       ``host_ready`` = 0
+     -
+   * - 2
+     -
+     - sees ``flush_req``: abandons the packet, drops staged image windows,
+       waits for the running frame's image windows to retire
+   * - 3
+     -
+     - walks read and free pointers to the synchronized write pointer,
+       then ``flush_ack`` = 1
+   * - 4
+     - sees ``flush_ack``: ``flush_req`` = 0
+     -
+   * - 5
+     -
+     - sees ``flush_req`` low: ``flush_ack`` = 0
+   * - 6
+     - sees ``flush_ack`` low, out of reset: ``host_ready`` may rise
+     -
+
+The core also raises ``flush_ack`` only after its own clearing pass, so after a
+core reset the host waits for both.
+
+Unit interfaces
+---------------
+
+These are the signals between the blocks that ``tcon_core`` connects. All are
+on ``core_clk`` unless marked. A request in cycle n means the signal is high
+during cycle n and is taken at the edge that ends it.
+
+Parser to pixel pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``cfg_band[1:0]``, ``cfg_charge_limit[11:0]``, ``cfg_frame_period[23:0]``
+     - to pipeline
+     - register values (the band changes only while ``load_allowed``)
+   * - ``stage_valid``, ``stage_ready``
+     - both
+     - one window staged when both are high
+   * - ``stage_image``, ``stage_target[2:0]``, ``stage_rect[27:0]``,
+       ``stage_base[9:0]``
+     - to pipeline
+     - window fields; rectangle packed as {row1, row0, pair1, pair0}; ring
+       pointer of the first target word
+   * - ``drop_staged_images``
+     - to pipeline
+     - pulse: remove image windows from the staged set (flush)
+   * - ``load_allowed``
+     - to parser
+     - no frame running or due, no window staged or active, no scan or
+       clearing pass, no recheck pending
+   * - ``load_start``
+     - to pipeline
+     - pulse: tables invalid from now on
+   * - ``load_write``, ``load_addr[8:0]``, ``load_data[63:0]``
+     - to pipeline
+     - one table word into both tables
+   * - ``load_done``
+     - to pipeline
+     - pulse after the last word: scan, then tables valid
+   * - ``band_changed``
+     - to pipeline
+     - pulse after a band write: scan again
+   * - ``tables_valid``
+     - to parser
+     - low after reset and from ``load_start`` until the scan after
+       ``load_done`` ends
+   * - ``image_hold``, ``image_hold_ptr[9:0]``
+     - to parser
+     - ring pointer of the oldest image window still staged, active or being
+       fetched
+   * - ``pipeline_cleared``
+     - to parser
+     - the clearing pass after reset has ended
+
+Ring read port
+~~~~~~~~~~~~~~
+
+``target_ring`` has two core-side requesters. ``target_fetch`` always wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``fetch_rd_en``, ``fetch_rd_addr[8:0]``
+     - to ring
+     - read request, driven from registers
+   * - ``parse_rd_en``, ``parse_rd_addr[8:0]``
+     - to ring
+     - read request, driven from registers
+   * - ``parse_rd_grant``
+     - to parser
+     - ``parse_rd_en`` and not ``fetch_rd_en`` (combinational)
+   * - ``rd_data[31:0]``
+     - to both
+     - data of the request made two cycles earlier, from the register at
+       the macro
+   * - ``wr_ptr_core[9:0]``
+     - to parser
+     - synchronized write pointer, binary
+   * - ``free_ptr[9:0]``
+     - from parser
+     - free pointer, converted to Gray inside the ring
+
+Pixel pipeline to row output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``px_valid``
+     - one pair's levels this cycle (frames only, never the clearing pass)
+   * - ``px_row[6:0]``, ``px_pair[6:0]``
+     - its position
+   * - ``px_level[3:0]``
+     - even pixel in [1:0], odd pixel in [3:2]
+
+Memory BIST
+~~~~~~~~~~~
+
+``mbist`` drives one shared bus for each macro kind, and each macro's own
+memory enable. Read data comes back from the registers at the macros, two
+cycles after the read request, as in functional mode. The output registers
+run on the ungated clock in bist mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``bank_bist_men[7:0]``, ``bank_bist_wen``, ``bank_bist_ren``,
+       ``bank_bist_addr[10:0]``, ``bank_bist_din[63:0]``
+     - state banks
+   * - ``bank_dout[7:0][63:0]``
+     - state banks' output registers
+   * - ``wave_bist_men[1:0]``, ``wave_bist_wen``, ``wave_bist_ren``,
+       ``wave_bist_addr[8:0]``, ``wave_bist_din[63:0]``, ``wave_dout[1:0][63:0]``
+     - waveform tables
+   * - ``ring_bist_wmen``, ``ring_bist_wen``, ``ring_bist_waddr[8:0]``,
+       ``ring_bist_din[31:0]``, ``ring_bist_rmen``, ``ring_bist_ren``,
+       ``ring_bist_raddr[8:0]``, ``ring_dout[31:0]``
+     - ring, write port A and read port B
+
+The bit masks of the BIST ports are tied to all ones inside the wrappers.
+
+Clock gating
+------------
+
+Clock gates sit at the head of each unit group, next to its loads, not at the
+root: one for each bank column's registers and macro clocks, one for the
+waveform tables and lanes, one for the window table's match stages, and one for
+``row_output``. ``frame_scheduler`` opens them a few cycles before a frame or
+clearing pass and closes them a few cycles after. The gates' test enable is
+``scan_en``.
