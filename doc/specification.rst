@@ -47,8 +47,8 @@ its output port.
 
 The only crossings between ``host_clk`` and ``core_clk`` are the ring's Gray
 pointers (two-flop synchronizers), the ring data (read only behind the
-synchronized write pointer), the flush handshake, the reset-state signals and
-``bist_start``.
+synchronized write pointer), the flush handshake and the reset-state signals.
+``bist_start`` is an asynchronous pad input with a synchronizer of its own.
 
 Units
 -----
@@ -237,8 +237,8 @@ of charge steps (P and M), which no lane can find at one pair per cycle. After
 each waveform load and each band change, while frames are stopped,
 ``charge_table`` reads the band's 72 words from lane 0's table and keeps P, M
 and the net sum of the 36 transitions in registers (P and M in 7 bits each).
-Each lane looks up three transitions per pair (the truncation's reverse, the
-queue head and the queue tail) in merge 1, and one more pair of lookups for
+Each lane looks up three transitions per pair (the truncation's reverse and
+the two queue entries as they stand once the new target has joined) in merge 1, and one more pair of lookups for
 the frame-due flag after the drive stage.
 
 Host side and ring
@@ -446,5 +446,265 @@ Clock gates sit at the head of each unit group, next to its loads, not at the
 root: one for each bank column's registers and macro clocks, one for the
 waveform tables and lanes, one for the window table's match stages, and one for
 ``row_output``. ``frame_scheduler`` opens them a few cycles before a frame or
-clearing pass and closes them a few cycles after. The gates' test enable is
-``scan_en``.
+clearing pass and closes them a few cycles after. Every gate's enable also
+takes ``test_mode``, so BIST sees free-running registers, and the gates' test
+enable is ``scan_en``.
+
+Floorplan
+---------
+
+The core is sized from its macros, whose outlines come from the kit's
+abstracts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (mm2)
+   * - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - 8
+     - 784.48 x 626.70
+     - 3.933
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2
+     - 784.48 x 191.34
+     - 0.300
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 1
+     - 685.49 x 219.77
+     - 0.151
+   * - all macros
+     - 11
+     -
+     - 4.384
+
+With about 0.6 mm2 of standard cells the core holds about 4.98 mm2. At 52%
+utilization it needs 9.6 mm2, which is a square of 3.1 mm. Each side of the pad
+ring takes 70 um of seal-ring offset, 70 um of bond pad and 180 um of I/O cell,
+320 um in all, so the die would be 3.74 mm. We round it up to a 3.8 mm square
+and give the difference to the core, which becomes about 3.16 mm. The outline
+is fixed at RTL freeze.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The data flow runs from the host pads on the south side up through the middle
+of the core to the panel pads on the north side, and the macros are placed
+along it.
+
+The state banks stand in two columns of four against the west and east edges
+of the core. Banks 0 to 3 form the west column and banks 4 to 7 the east
+column, counted from the south. In each column the banks are paired around a
+horizontal channel, banks 0 and 1 (4 and 5) around the lower channel and banks
+2 and 3 (6 and 7) around the upper one. The lower bank of a pair is mirrored
+about the x axis (MX) so that its pins face up, and the upper bank is placed
+unmirrored (R0) so that its pins face down. Both banks of a pair therefore face
+their channel, which holds their output and write registers. The four banks of
+a column are 2,507 um high. Halos at the two core edges and between the pairs
+take 160 um of a 3.1 mm column, which leaves at least 215 um for each channel,
+the halos of its two banks included.
+
+The center column lies between the bank columns. With the banks 40 um in from
+the core edges it is at least 1.45 mm wide, or 1.37 mm inside the banks' halos,
+so the 784 um waveform tables fit with room on either side. From south to north
+it holds:
+
+- ``host_link`` next to the south pads, and the ring (``u_ring``, MX, pins
+  up) just above it
+- ``command_parser``, ``window_table``, ``target_fetch`` and
+  ``frame_scheduler``
+- lane 0's table (``u_wave[0]``, MX, pins up), the two lanes with
+  ``charge_table``, and lane 1's table (``u_wave[1]``, R0, pins down), so that
+  both tables face the lanes
+- ``row_output`` with its row buffers and the north output registers, just
+  below the north pads
+
+The lanes sit at mid-height, between the lower and upper bank channels, so the
+state of every bank reaches them over a similar distance. ``mbist`` is also
+placed in the center column. Every macro has a halo of 40 um, and no macro is
+rotated.
+
+Pad ring
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads, in order
+     - Supply pads
+     - Pads
+   * - north
+     - from the west end: ``gate_start``, ``gate_step``, ``gate_enable``,
+       ``src_latch``, ``src_enable``, ``src_clk``, ``src_data[7:0]``
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+     - 20
+   * - south
+     - ``host_data[7:0]``, ``host_valid``, ``host_ready``
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+     - 16
+   * - east
+     - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``,
+       ``bist_start``, ``bist_done``, ``bist_fail``
+     - VDD, VSS, IOVDD, IOVSS
+     - 17
+   * - west
+     - from the north end: ``core_clk``, ``core_rst_n``, ``host_rst_n``,
+       ``host_clk``
+     - VDD, VSS, IOVDD, IOVSS
+     - 8
+
+That is 41 signal pads and 20 supply pads. The pads are 80 um wide, and the
+north side, the longest row, takes 1.6 mm of the 3.16 mm between the corner
+cells. Supply pads are spread between the signal groups of each side. No pad is
+placed between the north-west corner and ``core_clk`` or ``gate_start``, so the
+clock pad and the gate-control pads sit on either side of that corner.
+
+The core clock tree has its root in the center column. The early branch for the
+north output registers (see `Timing budgets`_) leaves the clock pad directly
+and runs along the north edge, above the west bank column.
+
+Power
+-----
+
+A core ring runs just inside the pad ring and is fed by the six VDD and six VSS
+core pads. A mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) stripes
+covers the core and joins the ring. The macros block Metal1 to Metal4 and bring
+their supplies out on Metal4 (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to
+VSS), so Metal5 stripes cross each macro over those pins and connect them to
+the mesh. The standard-cell rails on Metal1 reach the mesh through via stacks.
+Signals route on Metal2 to Metal5, and on TopMetal1 only where a route over a
+macro needs it.
+
+Static IR drop must stay within 2% of 1.2 V (24 mV) on each rail at 1.25 times
+the power-virus power. Static drop grows linearly with current, so at the
+power-virus power that sign-off analyses the limit is 19.2 mV, or 1.6%.
+
+By the typical Liberty the macros draw about 39 mW in the power virus (one bank
+read and one bank write per cycle, two table reads and the ring) and four banks
+under BIST about 47 mW. Both are estimates from the typical SRAM model. The
+virus can exceed BIST only through its standard cells, so the power of every
+bench run is measured, and IR is also analysed once on the BIST run's activity.
+To spread the BIST current, its first step runs banks 0, 2, 4 and 6 (one bank
+from each channel) and its second step the odd banks.
+
+Hot spots are expected where the clock gates and the large clock buffers sit
+over active banks and tables, because the gates are placed next to their loads
+and not at the root. Straps are added there first. Every strap, via or
+clock-buffer change is recorded with the worst IR drop and the hot spots before
+and after it, with timing still closed.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps. Setup and
+hold are checked at the slow corner (1.08 V, 125 C) and at the fast corner,
+with a 5% derate for on-chip variation. Every output drives a 5 pF board load,
+and every input is driven like an ``sg13g2_buf_8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Clock
+   * - ``host_data[7:0]``, ``host_valid``
+     - input delay 9.0 ns max, 0 min
+     - ``host_clk``
+   * - ``host_ready``
+     - output delay 10.0 ns
+     - ``host_clk``
+   * - ``src_data[7:0]``, ``src_latch``, ``src_enable``
+     - output delay 5.0 ns
+     - ``core_clk``
+   * - ``gate_start``, ``gate_step``, ``gate_enable``
+     - output delay 5.5 ns
+     - ``core_clk``
+
+Output registers
+~~~~~~~~~~~~~~~~
+
+The gate controls have the tightest budget. Their path starts at the clock pad
+and ends at the output pad, with 5 pF on its outside pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - ``core_clk`` period
+     - 11.765
+   * - setup uncertainty (3%)
+     - -0.353
+   * - output delay
+     - -5.500
+   * - left for the path inside the chip
+     - 5.912
+   * - the same without the 5% derate (5.912 / 1.05)
+     - 5.630
+   * - clock pad, rising arc
+     - -0.16
+   * - clock to output of the register, into the pad
+     - -0.53
+   * - 16 mA output pad into 5 pF
+     - -3.42
+   * - clock pad to the output registers
+     - 1.52
+
+The same sum with the source bus's 5.0 ns budget leaves 2.0 ns. Both are well
+below the insertion delay of the core tree, which may reach 3.5 ns from the pad.
+The north output registers (``gate_start``, ``gate_step``, ``gate_enable``,
+``src_data``, ``src_latch``, ``src_enable`` and the ``src_clk`` divider) are
+therefore clocked from an early branch that leaves the clock pad directly, and
+they are listed as offset registers for the clock tree. Keeping the ``src_clk``
+divider on the same branch keeps ``src_clk`` aligned with ``src_data`` at the
+pads. Paths from the core into these registers lose the difference between the
+two latencies, about 2 ns of the cycle.
+
+With the same pad and register arcs (4.11 ns), ``host_ready`` leaves
+(20 - 0.6 - 10.0) / 1.05 - 4.11 = 4.84 ns for the ``host_clk`` tree. That tree
+is small and needs no early branch. The host inputs have 20 - 0.6 - 9.0 =
+10.4 ns for the input pad and the register behind it.
+
+Memory reads
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock to data, slow (ns)
+     - With 5% derate (ns)
+     - Left of 11.412 ns
+   * - 2048x64 state bank
+     - 9.0
+     - 9.45
+     - 1.96
+   * - 512x64 waveform table
+     - 6.4
+     - 6.72
+     - 4.69
+   * - 512x32 ring, read port
+     - 6.6
+     - 6.93
+     - 4.48
+
+The bank leaves under 2 ns for the wire and the capturing register's setup, so
+its read data is registered right at the macro with no logic in between, and
+the macro's clock must not arrive later than the clock of that register. The
+tables and the ring are registered at the macro the same way, which makes every
+macro read take two cycles.
+
+Match stages
+~~~~~~~~~~~~
+
+The window match compares the pair's row and pair column with all 32
+rectangles (four 7-bit comparisons per slot) and then picks the highest hit and
+its fields. It does not depend on the state, so it runs ahead of the state read
+and is split into at least two stages, compare and then newest select. The 7 by
+7 bit multiplier for the index inside an image window has a stage of its own,
+and the target word then takes the ring's two-cycle read. The match takes each
+pair early enough that its targets reach merge 1 at E + 3 together with its
+state.

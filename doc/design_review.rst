@@ -1,0 +1,216 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it step by step: pad and area counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each finding below is a fault shown by a failing case,
+and each was fixed in the plan before any RTL was written. The fixed plan is
+the one described in :doc:`specification`. DR-10 to DR-15 were found when the
+fixed plan was worked through a second time.
+
+The budgets that were recomputed and held are the 61 pads, the 4.38 mm2 of
+macros in a 3.1 mm core at 52% utilization with 40 um halos, the SRAMs' clock
+to data times at the slow corner, the 1.6% IR limit at power-virus power, the
+15,250-cycle frame and the cell area.
+
+Tests are the runs of the chip testbench, named by their ``+test=`` argument.
+The two assertions named below are checked in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 29 25 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A full-panel image window needs 3,813 ring words, but the ring holds
+       512 and frees a window's words only when the window retires. The ring
+       fills, ``host_ready`` stays low and the window never completes.
+       Streaming does not help, because a full-width window is read at
+       21.25 M words/s and the link delivers 12.5 M.
+     - serious
+     - An image window holds at most 240 ring words and is staged only when
+       all its words are in the ring. A larger descriptor is dropped and its
+       words are skipped. A full image is sent as bands over several frames.
+     - ``images``: a full image sent as bands at full host rate with every
+       pixel's target checked, and an oversize window followed by a normal
+       packet.
+     - open
+   * - DR-2
+     - With a single window set, frame n needs its 32 windows until its last
+       pair while the match of the back-to-back frame n+1 has already begun,
+       and loading 32 descriptors takes at least 64 ring reads. Frame n+1
+       would run without windows, or the frame time would grow with the
+       window count.
+     - serious
+     - A staged set of ``WINDOW_COUNT`` descriptors is filled while a frame
+       runs and becomes the active set when the match stage takes pair 0 of
+       the next frame (DR-11). The winner's fields travel down the pipeline
+       with the pair.
+     - ``virus``: 32 new windows in each of two back-to-back frames.
+       ``workload``: ``frame_cycles`` at most 15,250.
+     - open
+   * - DR-3
+     - An idle pixel just under the charge limit gets a target whose
+       waveform would break the DC-balance limit. Its charge cannot change
+       while it is idle, so the target is refused in every frame, frames
+       never stop, and a later target waits behind it indefinitely.
+     - serious
+     - A held target does not make a frame due. An idle pixel starts the
+       first queue entry (head, then tail) that may start, and every entry
+       ahead of it leaves the queue.
+     - ``balance``: a held target alone stops frames after one frame, and a
+       held target followed by one that can start lets the second start in
+       the next frame.
+     - open
+   * - DR-4
+     - A waveform load is 1,024 ring words, twice the ring. Behind an image
+       window its words cannot be freed in order, so the host stalls and the
+       window's frame waits indefinitely or runs on a half-written table. A
+       load or band change during a transition also changes the rest of the
+       waveform of pixels in flight and can break the DC-balance limit.
+     - serious
+     - A load or band change waits until no frame runs, no window is staged
+       or active, and no pixel is in transition or has a queued target that
+       may start (DR-10). Load words are freed as they are written. The
+       tables are invalid from the load's header until the scan after it
+       ends, and frames wait for a complete load.
+     - ``loads``: an image window followed by a load, a load sent during a
+       transition, and a reset in mid-load. Assertion "no table read while
+       written" in the waveform table.
+     - open
+   * - DR-5
+     - A host reset in mid-traffic takes the Gray write pointer from
+       0111110001 to 0 in one step, six bits at once in front of the core's
+       synchronizer, so the core can see a pointer past unwritten words.
+       After the release ``host_ready`` could rise while the core still reads
+       at the old place. A core reset does the same to the free pointer.
+     - serious
+     - No pointer is reset by one domain alone. A reset of one domain is
+       followed by a ring flush (DR-12), and the packet being parsed and the
+       staged image windows are dropped. ``host_ready`` rises only when both
+       domains are out of reset and the flush has been acknowledged.
+     - ``host_reset``, ``core_reset``: each reset alone at random phases in
+       mid-traffic, and a packet sent in the first host cycle after
+       ``host_ready`` rises.
+     - open
+   * - DR-6
+     - By the typical Liberty, a BIST step with four banks, both tables and
+       the ring draws about 63 mW of macro power and four banks alone about
+       47 mW, against about 39 mW for all macros in the power virus. The
+       virus would not be the highest-power run, and each active bank would
+       carry four times its virus load in its part of the grid.
+     - serious
+     - BIST runs in three steps (four banks, one from each channel, then the
+       other four, then both tables and the ring), 46,080 cycles of March C-.
+     - Power runs: the power of every bench run, with the virus highest, and
+       IR analysed once on the ``bist`` run's activity.
+     - open
+   * - DR-7
+     - The gate-control outputs leave about 1.5 ns from the clock pad to
+       their registers. With ``core_clk`` in the middle of the west side and
+       the gate-control pads at the east end of the north side, the clock
+       route alone is about 3.7 mm, or 1.5 to 1.75 ns.
+     - serious
+     - ``core_clk`` enters at the north end of the west side and the
+       gate-control pads sit at the west end of the north side. The north
+       output registers are clocked from an early branch straight from the
+       clock pad and are listed as offset registers.
+     - Flow run: slow-corner timing after a trial clock tree on the
+       floorplan, with the north output registers on the early branch. It
+       must show non-negative slack on every ``gate_*`` and ``src_*`` output
+       and report the branch latency.
+     - open
+   * - DR-8
+     - The bank rule required only L mod 8 to differ from 0. Because 15,250
+       mod 8 is 2, with L = 2 the write of pair 15,248 (bank 0) meets the
+       read of the next frame's pair 0 (bank 0) in back-to-back frames.
+     - minor
+     - L mod 8 is neither 0 nor 2, and L = 9. Frames and the clearing pass
+       follow each other with no gap or a gap of at least nine cycles.
+     - Assertion "no bank read and written in one cycle" in the state banks,
+       over back-to-back frames (``workload``, ``virus``) and after the
+       clearing pass (``core_reset``).
+     - open
+   * - DR-9
+     - Every output carries the 5 pF board load, above the output pads'
+       Liberty max_capacitance at the slow corner (2.1 pF for 16 mA, 2.6 pF
+       for 30 mA). The electrical check fails although the pads' delay
+       tables reach 15 pF.
+     - minor
+     - The pads' outside pins are listed as macro pins with that reason, and
+       the slew limit is set with the pad nets in mind.
+     - Sign-off's electrical check at the slow and fast corners, with the
+       pads' outside pins listed as macro pins.
+     - open
+   * - DR-10
+     - A target held by the DC-balance limit blocked every later table load
+       and band change, because loads waited until no pixel had a queued
+       target, and a held target starts no frame that could clear it.
+     - serious
+     - Loads and band changes wait only for pixels in transition and for
+       queued targets that may start. After a load or band change, one frame
+       runs if any pixel has a queued target, so that held targets are
+       checked against the new waveforms.
+     - ``balance``: a band change while a target is held.
+     - open
+   * - DR-11
+     - A window staged during the last frame of a transition was moved to
+       the active set at the end of that frame. No further frame was due, so
+       the window was never offered and the pipeline stopped with it still
+       active.
+     - serious
+     - The staged set becomes the active set when the match stage takes
+       pair 0 of a frame, and the active set is retired at the end of that
+       frame.
+     - ``staged_last``
+     - open
+   * - DR-12
+     - Clearing the ring in both domains from either reset pad, the first fix
+       for DR-5, changed registers that the running domain samples. Its empty
+       flag and read address could change inside the setup window of running
+       registers.
+     - serious
+     - A reset of one domain is followed by a flush, in which the core walks
+       its read and free pointers one step per cycle up to the write pointer.
+       The flush is requested and acknowledged by a four-phase handshake
+       through synchronizers. Only a power-on reset (both pads low) clears
+       the pointers.
+     - ``host_reset``, ``core_reset``
+     - open
+   * - DR-13
+     - The lanes had no source for a transition's peak and net charge, which
+       the DC-balance check needs before the first frame of the transition.
+       Reading all 64 levels for each pixel would break the rate of one pair
+       per cycle.
+     - serious
+     - ``charge_table`` holds the largest and smallest partial sums and the
+       net sum of each transition of the current band. It is filled by
+       scanning the band's 72 table words after each load or band change,
+       while frames are stopped.
+     - ``balance``
+     - open
+   * - DR-14
+     - A window sent while the waveform tables were invalid (after a reset in
+       mid-load) was staged but could never become active, and the next load
+       waited for it indefinitely.
+     - serious
+     - While the tables are invalid, window descriptors are dropped and
+       their target words skipped.
+     - ``loads``
+     - open
+   * - DR-15
+     - With 63-byte rows and a row period of 125 cycles, alternate rows began
+       on opposite edges of ``src_clk``, so every second row was misplaced.
+     - serious
+     - Bytes are transferred on both edges of ``src_clk``. ``src_clk`` is
+       low between bursts and starts every burst with a rising edge, and
+       bursts are padded to 64 bytes.
+     - The panel monitor of every bench run checks the first edge of each
+       burst.
+     - open
