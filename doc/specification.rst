@@ -235,8 +235,9 @@ Charge table
 The DC-balance check needs each transition's largest and smallest partial sum
 of charge steps (P and M), which no lane can find at one pair per cycle. After
 each waveform load and each band change, while frames are stopped,
-``charge_table`` reads the band's 72 words from lane 0's table and keeps P, M
-and the net sum of the 36 transitions in registers (P and M in 7 bits each).
+``charge_table`` reads the band's 72 words from lane 0's table and keeps P and
+M of the 36 transitions in registers (7 bits each). The net sum is not kept,
+because no rule reads it. The scan takes 2,307 cycles.
 Each lane looks up three transitions per pair (the truncation's reverse and
 the two queue entries as they stand once the new target has joined) in merge 1, and one more pair of lookups for
 the frame-due flag after the drive stage.
