@@ -49,15 +49,22 @@ proc signal_inputs {inst} {
     return $inputs
 }
 
+# Cells go by their pins, which a DEF read over LEF alone also gives
 proc is_buffer {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master getType] eq "CORE" && ![$master isSequential] && [llength [signal_inputs $inst]] == 1}]
+    return [expr {[[$inst getMaster] getType] eq "CORE" && [llength [signal_inputs $inst]] == 1 && [output_net $inst] ne "NULL"}]
+}
+
+proc is_flop {inst} {
+    return [expr {[[$inst getMaster] getType] eq "CORE" && [$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}]
 }
 
 proc is_latch {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master isSequential] && [$inst findITerm D] ne "NULL" && [$inst findITerm CLK] eq "NULL"
+    return [expr {[$inst findITerm D] ne "NULL" && [$inst findITerm CLK] eq "NULL"
         && ([$inst findITerm GATE] ne "NULL" || [$inst findITerm GATE_N] ne "NULL")}]
+}
+
+proc is_clock_gate {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GATE] ne "NULL" && [$inst findITerm D] eq "NULL"}]
 }
 
 proc inverts {inst} {
@@ -92,7 +99,7 @@ proc clock_source {iterm} {
         if {[string match PAD* [$master getType]]} {
             return [list [[[$inst findITerm pad] getNet] getName] [expr {$inverted ? "falling" : "rising"}]]
         }
-        if {[$master isSequential] && [$inst findITerm GATE] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+        if {[is_clock_gate $inst]} {
             set net [[$inst findITerm CLK] getNet]
         } elseif {[is_buffer $inst]} {
             set inverted [expr {$inverted ^ [inverts $inst]}]
@@ -128,12 +135,11 @@ proc scan_loads {net inverted} {
 # Plain flops
 set scan_flops {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master getType] ne "CORE" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} {
+    if {![is_flop $inst]} {
         continue
     }
     if {[$inst findITerm SCD] eq "NULL"} {
-        fail "[$inst getName] is a plain flop ([$master getName])"
+        fail "[$inst getName] is a plain flop ([[$inst getMaster] getName])"
     } else {
         dict set scan_flops [$inst getName] 0
     }
@@ -248,8 +254,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {[llength $domain] == 0} {
             fail "no clock port found behind $name"
         }
-        if {![dict exists $scan_flops $name] || [dict get $scan_flops $name] != 0} {
-            fail "chain $chain reaches $name a second time or off the scan flops"
+        if {![dict exists $scan_flops $name]} {
+            fail "chain $chain reaches $name, which is no scan flop"
+            break
+        }
+        if {[dict get $scan_flops $name] != 0} {
+            fail "chain $chain reaches $name a second time"
             break
         }
         dict set scan_flops $name [expr {$chain + 1}]

@@ -28,14 +28,13 @@ def read_chains(path):
 
 def kit_files():
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-    files = [
+    return [
         kit / "sg13g2_stdcell/verilog/sg13g2_udp.v",
         kit / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
         kit / "sg13g2_io/verilog/sg13g2_io.v",
         kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
         kit / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
     ]
-    return files
 
 
 def macro_files(netlist_text):

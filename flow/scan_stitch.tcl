@@ -172,9 +172,9 @@ foreach entry [lsort -real -index 1 $order] {
 }
 
 # Falling-edge flops lead their chain
-# Their bit moves on at the falling edge, half a period before a rising flop
-# samples it, so behind a rising flop they would pass a bit in the same
-# cycle.
+# Behind a rising-edge flop, a falling-edge one would take the bit launched
+# half a period before, and the bit would pass two flops in one cycle. At the
+# head it takes its bit from scan_in.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set leading {}
     set trailing {}
@@ -225,8 +225,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lassign [lrange [lindex $flops [lindex $part end]] 1 2] x y
     }
 
-    # No chain ends on the first stage of a synchronizer, since its output
-    # would then see a metastable bit as well.
+    # The first stage of a synchronizer may feed a scan flop but not the
+    # scan_out pad, where its time to settle would be lost. The last flop
+    # that is no first stage therefore moves to the end of the chain.
     set last [expr {[llength $path] - 1}]
     for {set position $last} {$position >= 0} {incr position -1} {
         set index [lindex $path $position]
@@ -263,9 +264,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set scan_input [$inst findITerm SCD]
 
         # Lockup latch where the clock changes
-        # The latch is open while the launching clock is low, so the bit
-        # that it passes stays until the next launch, however late the
-        # other clock comes.
+        # The latch is open only while the launching clock is low, so it
+        # holds the old bit through the launching edge and gives the
+        # capturing clock half a period of skew.
         if {$source_flop ne "" && [lindex $source_flop 3 0] ne [lindex $domain 0]} {
             set launch [lindex $source_flop 0]
             set name scan_lockup_[llength $latches]
@@ -319,15 +320,11 @@ foreach latch $latches {
 puts "Scan chains: [llength $latches] lockup latches, order in $::env(PLACE_DIR)/scan_chains.txt"
 
 # scan_en buffer tree
-# The pad has no fanout limit of its own, and the constraints hold scan_en
-# constant, so the flow's repair may leave its nets alone. Each net of the
-# tree that drives more than eight loads is split here by location into
-# groups of eight, one buffer each, and so again over the buffers.
-set max_fanout 8
-set tree_buffer [master_like {^sg13g2_buf_4$}]
-set tree_output [output_pin $tree_buffer]
-set root [[pad_core_pin scan_en p2c] getNet]
-
+# Repairs leave a net that a pad drives alone, so the scan_en pad gets a
+# single load, a buffer at the core edge in front of it, which takes all the
+# scan enables. The constraints hold scan_en constant, which also keeps the
+# repair off its nets, so we lift the case for this repair only. The next
+# step reads the constraints again.
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -338,69 +335,7 @@ proc loads_of {net} {
     return $loads
 }
 
-proc tree_nets {root} {
-    set nets [list $root]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [loads_of [lindex $nets $index]] {
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master getType] ne "CORE" || [$master isSequential] || [llength [signal_inputs $inst]] != 1} {
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
-    return $nets
-}
-
-proc split_groups {loads size} {
-    if {[llength $loads] <= $size} {
-        return [list $loads]
-    }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $loads]
-    set half [expr {$size * ((([llength $sorted] + $size - 1) / $size) / 2)}]
-    return [concat [split_groups [lrange $sorted 0 $half-1] $size] [split_groups [lrange $sorted $half end] $size]]
-}
-
-set buffers {}
-foreach driver_net [tree_nets $root] {
-    set loads [lmap iterm [loads_of $driver_net] {list $iterm {*}[center [$iterm getInst]]}]
-    while {[llength $loads] > $max_fanout} {
-        set next {}
-        foreach group [split_groups $loads $max_fanout] {
-            set buffer [odb::dbInst_create $block $tree_buffer scan_en_buffer_[llength $buffers]]
-            set net [odb::dbNet_create $block scan_en_[llength $buffers]]
-            set x 0
-            set y 0
-            foreach load $group {
-                [lindex $load 0] disconnect
-                [lindex $load 0] connect $net
-                set x [expr {$x + [lindex $load 1]}]
-                set y [expr {$y + [lindex $load 2]}]
-            }
-            [$buffer findITerm $tree_output] connect $net
-            [$buffer findITerm A] connect $driver_net
-            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-            $buffer setPlacementStatus PLACED
-            lappend buffers $buffer
-            lappend next [list [$buffer findITerm A] {*}[center $buffer]]
-        }
-        set loads $next
-    }
-}
-
-# Root buffer at the pad
-# Repairs leave a net that a pad drives alone, so the pad gets a single load
-# at the core edge in front of it, and repair_design then takes the long nets
-# from there across the core. Without -case_ports it would skip the scan_en
-# and test_mode nets, which the constraints hold constant.
+set root [[pad_core_pin scan_en p2c] getNet]
 set root_buffer [odb::dbInst_create $block [master_like {^sg13g2_buf_8$}] scan_en_root]
 set root_net [odb::dbNet_create $block scan_en_root]
 foreach iterm [loads_of $root] {
@@ -411,18 +346,35 @@ foreach iterm [loads_of $root] {
 [$root_buffer findITerm [output_pin [$root_buffer getMaster]]] connect $root_net
 lassign [center [[pad_core_pin scan_en p2c] getInst]] pad_x pad_y
 set core [$block getCoreArea]
-$root_buffer setLocation [expr {min(max($pad_x, [$core xMin]), [$core xMax] - [[$root_buffer getMaster] getWidth])}] \
-    [expr {min(max($pad_y, [$core yMin]), [$core yMax] - [[$root_buffer getMaster] getHeight])}]
+set master [$root_buffer getMaster]
+$root_buffer setLocation [expr {min(max($pad_x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max($pad_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
 $root_buffer setPlacementStatus PLACED
-lappend buffers $root_buffer
 
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
 
-set nets [tree_nets $root]
-set largest [tcl::mathfunc::max {*}[lmap net $nets {llength [loads_of $net]}]]
-puts "Scan enable tree: [llength $nets] nets, [llength $buffers] buffers added, largest fanout $largest"
+# Largest fanout in the tree
+set max_fanout 8
+set nets [list $root]
+set largest 0
+for {set index 0} {$index < [llength $nets]} {incr index} {
+    set loads [loads_of [lindex $nets $index]]
+    set largest [expr {max($largest, [llength $loads])}]
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE" && ![$master isSequential] && [llength [signal_inputs $inst]] == 1} {
+            set net [[$inst findITerm [output_pin $master]] getNet]
+            if {$net ne "NULL"} {
+                lappend nets $net
+            }
+        }
+    }
+}
+puts "Scan enable tree: [expr {[llength $nets] - 1}] buffers, largest fanout $largest"
 if {$largest > $max_fanout} {
-    utl::error FLW 937 "scan_en still drives $largest loads on one net, above $max_fanout"
+    utl::error FLW 937 "scan_en drives $largest loads on one net, above $max_fanout"
 }
 
 global_connect

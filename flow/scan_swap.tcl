@@ -1,20 +1,5 @@
 # Scan flops in place of the plain flops, after the floorplan
 
-proc master_like {pattern} {
-    set found {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {[regexp $pattern [$master getName]]} {
-                lappend found $master
-            }
-        }
-    }
-    if {[llength $found] != 1} {
-        utl::error FLW 921 "Found [llength $found] masters like $pattern, expected one"
-    }
-    return [lindex $found 0]
-}
-
 set block [ord::get_db_block]
 
 # scan_en behind its pad
@@ -34,7 +19,8 @@ if {$scan_en_net eq "NULL"} {
 
 # Plain flops and their twins
 # A plain flop is a sequential cell with a clock and a data pin but no scan
-# data pin. Its twin carries the same name behind an s.
+# data pin. Its twin has an s in front of the cell type, as sg13g2_dfrbp_1
+# has sg13g2_sdfrbp_1.
 set twins {}
 set flops {}
 foreach inst [$block getInsts] {
@@ -57,7 +43,10 @@ foreach inst [$block getInsts] {
     dict lappend flops $name $inst
 }
 
-set tie_low [master_like {^sg13g2_tielo$}]
+set tie_low [[ord::get_db] findMaster sg13g2_tielo]
+if {$tie_low eq "NULL"} {
+    utl::error FLW 921 "No tie-low cell sg13g2_tielo"
+}
 foreach term [$tie_low getMTerms] {
     if {[$term getIoType] eq "OUTPUT"} {
         set tie_pin [$term getName]
