@@ -1,0 +1,1075 @@
+// Chip-level bench of onitsha_tcon, checked against the frame-level model
+`timescale 1ns / 1ps
+
+module tcon_tb;
+
+  import tcon_model_pkg::*;
+  import tcon_tb_pkg::*;
+
+  logic core_clk;
+  logic host_clk;
+  logic core_rst_n;
+  logic host_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [3:0] scan_in;
+  logic bist_start;
+
+  wire [7:0] host_data;
+  wire host_valid;
+  wire host_ready;
+  wire [7:0] src_data;
+  wire src_clk;
+  wire src_latch;
+  wire src_enable;
+  wire gate_start;
+  wire gate_step;
+  wire gate_enable;
+  wire [3:0] scan_out;
+  wire bist_done;
+  wire bist_fail;
+
+  realtime core_period = 11.765;
+  realtime host_period = 20.0;
+  string test_name = "";
+  int seed = 1;
+  int core_awake = 0;
+  logic core_active;
+  longint release_cycle = 0;
+
+  onitsha_tcon dut (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .host_rst_n (host_rst_n),
+      .host_clk   (host_clk),
+      .host_data  (host_data),
+      .host_valid (host_valid),
+      .host_ready (host_ready),
+      .src_data   (src_data),
+      .src_clk    (src_clk),
+      .src_latch  (src_latch),
+      .src_enable (src_enable),
+      .gate_start (gate_start),
+      .gate_step  (gate_step),
+      .gate_enable(gate_enable),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .scan_in    (scan_in),
+      .scan_out   (scan_out),
+      .bist_start (bist_start),
+      .bist_done  (bist_done),
+      .bist_fail  (bist_fail)
+  );
+
+  host_driver host (
+      .host_clk  (host_clk),
+      .host_rst_n(host_rst_n),
+      .host_ready(host_ready),
+      .host_data (host_data),
+      .host_valid(host_valid)
+  );
+
+  panel_monitor panel (
+      .core_clk   (core_clk),
+      .active     (core_active),
+      .src_data   (src_data),
+      .src_clk    (src_clk),
+      .src_latch  (src_latch),
+      .src_enable (src_enable),
+      .gate_start (gate_start),
+      .gate_step  (gate_step),
+      .gate_enable(gate_enable)
+  );
+
+  // Clocks and pins at rest
+  initial begin
+    core_clk = 1'b0;
+    host_clk = 1'b0;
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'h0;
+    bist_start = 1'b0;
+    core_period = 11.765;
+    host_period = 20.0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 11.765;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    seed_random(seed);
+    tracker = new();
+  end
+
+  // Edges at exact multiples of the half period, so rounding never accumulates
+  initial begin
+    realtime edge_time;
+    edge_time = 1.0;
+    #(edge_time);
+    forever begin
+      core_clk = ~core_clk;
+      edge_time += core_period / 2;
+      #(edge_time - $realtime);
+    end
+  end
+
+  initial begin
+    realtime edge_time;
+    edge_time = 4.3;
+    #(edge_time);
+    forever begin
+      host_clk = ~host_clk;
+      edge_time += host_period / 2;
+      #(edge_time - $realtime);
+    end
+  end
+
+  // The core domain counts as running two cycles after its reset is released
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      core_awake <= 0;
+    else if (core_awake < 4)
+      core_awake <= core_awake + 1;
+
+  assign core_active = core_rst_n && core_awake >= 3 && test_mode == 1'b0;
+
+  // Functional mode leaves the test outputs low
+  always @(negedge core_clk)
+    if (core_active && host_rst_n)
+      if (scan_out !== 4'h0 || bist_done !== 1'b0 || bist_fail !== 1'b0)
+        fail($sformatf("functional mode with scan_out %h, bist_done %b, bist_fail %b", scan_out, bist_done,
+                       bist_fail));
+
+  always @(posedge core_clk)
+    if (core_cycle % 64 == 0 && core_active)
+      tracker.poll();
+
+  always @(posedge core_clk)
+    if (stop_requested) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+
+  // Common steps
+  task automatic wait_cycles(int count);
+    if (count > 1)
+      #(core_period * (count - 1) - core_period / 2);
+    if (count > 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_host_cycles(int count);
+    repeat (count) @(posedge host_clk);
+  endtask
+
+  task automatic send(logic [31:0] words[$]);
+    host_queue(words);
+  endtask
+
+  task automatic wait_sent(int limit = 3000000);
+    longint start = core_cycle;
+    while (host_busy()) begin
+      wait_cycles(16);
+      if (core_cycle - start > limit) begin
+        fail("the link did not take the queued bytes");
+        return;
+      end
+    end
+    wait_host_cycles(2);
+  endtask
+
+  task automatic send_wait(logic [31:0] words[$]);
+    send(words);
+    wait_sent();
+  endtask
+
+  // host_ready must stay low through the clearing pass after a core release
+  task automatic wait_host_ready(bit after_core_release);
+    longint start = core_cycle;
+    while (host_ready !== 1'b1) begin
+      wait_cycles(4);
+      if (core_cycle - start > 80000) begin
+        fail("host_ready did not rise");
+        return;
+      end
+    end
+    if (after_core_release && core_cycle - release_cycle < FRAME_CYCLES)
+      fail($sformatf("host_ready rose %0d cycles after the core reset release, before the clearing pass ended",
+                     core_cycle - release_cycle));
+    note($sformatf("host_ready high, %0d cycles after the release", core_cycle - release_cycle));
+  endtask
+
+  // The first byte queued must go at the first rising edge with host_ready high
+  task automatic expect_first_byte();
+    int queued = host_bytes.size();
+    while (1) begin
+      @(negedge host_clk);
+      if (host_ready === 1'b1)
+        break;
+    end
+    @(posedge host_clk);
+    #2;
+    if (host_bytes.size() != queued - 1)
+      fail("the first byte was not taken at the first host_ready edge");
+  endtask
+
+  task automatic power_on(bit mode);
+    test_mode = mode;
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    host_abort();
+    wait_host_cycles(4);
+    wait_cycles(4);
+    tracker.core_reset();
+    #3.1;
+    host_rst_n = 1'b1;
+    #2.7;
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    if (!mode)
+      wait_host_ready(1);
+  endtask
+
+  task automatic wait_frame_start(int limit = 80000);
+    int count = frames_started;
+    longint start = core_cycle;
+    while (frames_started == count) begin
+      wait_cycles(4);
+      if (core_cycle - start > limit) begin
+        fail("no frame started");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_frames_done(int count, int limit = 2000000);
+    longint start = core_cycle;
+    while (frames_done < count) begin
+      wait_cycles(32);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("only %0d of %0d frames came", frames_done, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit = 2000000);
+    longint start = core_cycle;
+    while (host_busy() || !tracker.quiet()) begin
+      wait_cycles(32);
+      if (core_cycle - start > limit) begin
+        fail("the chip did not settle");
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_no_frame(int cycles, string why);
+    int count = frames_started;
+    wait_cycles(cycles);
+    if (frames_started != count)
+      fail($sformatf("%0d frames started while none was due (%s)", frames_started - count, why));
+  endtask
+
+  task automatic setup(int variant, int period, int limit);
+    logic [31:0] w[$];
+    add_load(w, variant);
+    add_register(w, REG_FRAME_PERIOD, period);
+    add_register(w, REG_CHARGE_LIMIT, limit);
+    send_wait(w);
+    wait_cycles(SCAN_MAX);
+    wait_quiet();
+  endtask
+
+  // Windows sent right after a frame starts are staged for the next one
+  task automatic send_next_frame(logic [31:0] words[$]);
+    wait_frame_start();
+    wait_cycles(200);
+    send_wait(words);
+  endtask
+
+  task automatic host_reset_pulse();
+    realtime hold = host_period * 3.3;
+    host_rst_n = 1'b0;
+    host_abort();
+    tracker.host_reset(core_cycle);
+    #(host_period / 3);
+    if (host_ready !== 1'b0)
+      fail("host_ready high during the host reset");
+    #(hold);
+    host_rst_n = 1'b1;
+  endtask
+
+  task automatic require(bit condition, string what);
+    if (!condition)
+      fail($sformatf("test scenario did not occur: %s", what));
+  endtask
+
+  task automatic require_setup(bit condition, string what);
+    if (!condition) begin
+      fail($sformatf("test cannot be set up: %s", what));
+      finish_run(0);
+    end
+  endtask
+
+  function automatic int pixel_index(int row, int column);
+    return row * COLUMNS + column;
+  endfunction
+
+  function automatic pixel_t model_pixel(int row, int column);
+    return tracker.model().pixel[pixel_index(row, column)];
+  endfunction
+
+  function automatic void random_nibbles(ref logic [3:0] nibbles[$], input int count, int low, int high);
+    nibbles.delete();
+    for (int i = 0; i < count; i++)
+      nibbles.push_back(4'(random_range(low, high)));
+  endfunction
+
+  task automatic finish_run(int min_frames);
+    if (tracker.frames_checked < min_frames)
+      fail($sformatf("only %0d frames were checked, the test needs %0d", tracker.frames_checked, min_frames));
+    note($sformatf("%0d frames checked, at most %0d timing accounts at once, %0d words sent",
+                   tracker.frames_checked, tracker.widest, host_words_accepted));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    logic [31:0] w[$];
+    logic [3:0] nibbles[$];
+    int first;
+
+    power_on(0);
+    setup(0, 0, 512);
+
+    // A price label: a tag first, then text and the price box in one frame
+    add_fill(w, 4, 4, 40, 100, 115);
+    send(w);
+    w.delete();
+    add_fill(w, 5, 4, 53, 8, 31);
+    for (int line = 0; line < 2; line++) begin
+      nibbles.delete();
+      for (int r = 0; r < 8; r++)
+        for (int c = 0; c < 100; c++)
+          nibbles.push_back(((r / 2 + c / 3 + line) % 5 == 0 || (c + r) % 11 == 0) ? 4'd1 : 4'd6);
+      add_image(w, 4, 53, 10 + 12 * line, 17 + 12 * line, nibbles);
+    end
+    add_fill(w, 2, 64, 120, 56, 100);
+    add_fill(w, 0, 70, 114, 62, 94);
+    nibbles.delete();
+    for (int r = 0; r < 24; r++)
+      for (int c = 0; c < 40; c++)
+        nibbles.push_back((c % 10 < 3 || r % 8 < 2) ? 4'd2 : 4'd7);
+    add_image(w, 74, 93, 66, 89, nibbles);
+    send_next_frame(w);
+    first = frames_started;
+    interval_max = 0;
+    interval_count = 0;
+
+    // Partial updates while the frames run back to back
+    for (int k = 0; k < 6; k++) begin
+      w.delete();
+      add_fill(w, 3 + k % 3, 80 + 4 * k, 83 + 4 * k, 104, 110);
+      random_nibbles(nibbles, 96, 0, 7);
+      add_image(w, 10 + 6 * k, 17 + 6 * k, 116, 121, nibbles);
+      send_next_frame(w);
+    end
+    wait_frames_done(first + 10);
+    $display("FIGURE frame_cycles %0d", interval_max);
+    if (interval_count < 3)
+      fail($sformatf("only %0d back-to-back frame intervals measured", interval_count));
+    if (interval_max > FRAME_CYCLES)
+      fail($sformatf("frame_cycles %0d exceeds %0d", interval_max, FRAME_CYCLES));
+    require(model_pixel(9, 8).in_transition && model_pixel(9, 8).target == 5, "text background drawn");
+    require(model_pixel(63, 150).in_transition && model_pixel(63, 150).target == 0 && model_pixel(57, 130).target == 2,
+            "price box drawn");
+    finish_run(10);
+  endtask
+
+  // 32 overlapping windows that give every pixel the color it left
+  function automatic void add_virus_set(ref logic [31:0] w[$], input int color);
+    logic [3:0] nibbles[$];
+    int image = 0;
+    for (int k = 0; k < 24; k++) begin
+      add_fill(w, color, 0, 124, 5 * k, 5 * k + 6 > ROWS - 1 ? ROWS - 1 : 5 * k + 6);
+      if (k % 3 == 2) begin
+        nibbles.delete();
+        for (int i = 0; i < 96; i++)
+          nibbles.push_back(4'(color));
+        add_image(w, 15 * image, 15 * image + 7, 15 * image, 15 * image + 5, nibbles);
+        image++;
+      end
+    end
+  endfunction
+
+  task automatic test_virus();
+    logic [31:0] w[$];
+    int first;
+
+    power_on(0);
+    setup(1, 0, 4095);
+    add_fill(w, 1, 0, 124, 0, 121);
+    send(w);
+    wait_frame_start();
+    first = frames_started;
+
+    for (int frame = 0; frame < 2; frame++) begin
+      w.delete();
+      add_virus_set(w, frame % 2 == 0 ? 0 : 1);
+      for (int i = 0; i < 40; i++)
+        w.push_back({4'(i % 2 == 0 ? 0 : 5 + i % 11), 28'(random_word())});
+      wait_cycles(100);
+      send(w);
+      wait_frame_start();
+      if (host_busy())
+        fail("virus traffic not sent within the frame");
+    end
+    wait_frames_done(first + 2);
+    require(model_pixel(60, 100).source == 0 && model_pixel(60, 100).target == 1, "pixels reversed twice");
+    finish_run(3);
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] w[$];
+    tcon_frame_model m;
+    int color = -1;
+    longint activity;
+    int count;
+
+    power_on(0);
+    setup(2, 0, 0);
+    m = tracker.model();
+    for (int x = 1; x < COLORS; x++)
+      if (color < 0 && !m.may_start(0, x, 0))
+        color = x;
+    require_setup(color > 0, "a transition that the limit holds");
+    add_fill(w, color, 10, 50, 10, 20);
+    send_wait(w);
+    wait_frames_done(1);
+    wait_quiet();
+    wait_cycles(2 * ROW_CYCLES);
+
+    activity = panel_activity;
+    count = frames_started;
+    for (int i = 0; i < (3 * FRAME_CYCLES + 5000) / 8; i++) begin
+      wait_cycles(8);
+      if (host_ready !== 1'b1) begin
+        fail("host_ready low while the link is idle");
+        break;
+      end
+    end
+    if (panel_activity != activity)
+      fail($sformatf("%0d cycles of panel activity while idle", panel_activity - activity));
+    if (frames_started != count)
+      fail("frame while idle");
+    finish_run(1);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] w[$];
+    longint start;
+    longint cycles;
+
+    power_on(1);
+    wait_cycles(20);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b bist_fail %b before the first start", bist_done, bist_fail));
+
+    for (int run = 0; run < 2; run++) begin
+      #(core_period * 0.37);
+      bist_start = 1'b1;
+      start = core_cycle;
+      if (run == 1) begin
+        wait_cycles(12);
+        if (bist_done !== 1'b0)
+          fail("bist_done still high after a new start");
+      end
+      fork
+        wait (bist_done === 1'b1);
+        wait_cycles(60000);
+      join_any
+      disable fork;
+      cycles = core_cycle - start;
+      if (run == 0)
+        $display("FIGURE bist_cycles %0d", cycles);
+      if (bist_done !== 1'b1)
+        fail("bist_done did not rise within 60,000 cycles");
+      else if (cycles > 50000)
+        fail($sformatf("BIST took %0d cycles", cycles));
+      if (bist_fail !== 1'b0)
+        fail($sformatf("bist_fail is %b", bist_fail));
+      note($sformatf("BIST run %0d: %0d cycles", run, cycles));
+      wait_cycles(5);
+      bist_start = 1'b0;
+      wait_cycles(10);
+    end
+
+    // Back to functional mode: reset, load, one window
+    power_on(0);
+    setup(3, 0, 4095);
+    add_fill(w, 3, 0, 124, 60, 70);
+    send_wait(w);
+    wait_frames_done(frames_done + 2);
+    finish_run(2);
+  endtask
+
+  task automatic test_host_reset();
+    logic [31:0] w[$];
+    logic [3:0] nibbles[$];
+    int accepted;
+    int first;
+
+    power_on(0);
+    setup(4, 0, 4095);
+    add_fill(w, 3, 0, 124, 0, 9);
+    send(w);
+    wait_frame_start();
+    first = frames_started;
+
+    // An image window late in the frame that runs during the reset
+    w.delete();
+    random_nibbles(nibbles, 720, 1, 5);
+    add_image(w, 0, 29, 100, 111, nibbles);
+    send_next_frame(w);
+    wait_frame_start();
+
+    // Staged fill window, staged image window, image window cut by the reset
+    wait_cycles(300);
+    w.delete();
+    add_fill(w, 4, 0, 60, 20, 25);
+    send_wait(w);
+    wait_cycles(STAGE_MAX + 100);
+    w.delete();
+    random_nibbles(nibbles, 240, 1, 5);
+    add_image(w, 0, 19, 30, 35, nibbles);
+    send_wait(w);
+    w.delete();
+    random_nibbles(nibbles, 1600, 1, 5);
+    add_image(w, 0, 49, 40, 55, nibbles);
+    accepted = host_words_accepted;
+    send(w);
+    while (host_words_accepted < accepted + 50)
+      @(posedge host_clk);
+    #(host_period * 0.41);
+    host_reset_pulse();
+
+    // First packet once host_ready is back
+    w.delete();
+    add_fill(w, 2, 0, 40, 60, 65);
+    send(w);
+    expect_first_byte();
+    wait_sent();
+    wait_frames_done(first + 5);
+    require(model_pixel(62, 10).in_transition && model_pixel(62, 10).target == 2, "packet after the reset applied");
+    require(model_pixel(22, 10).in_transition && model_pixel(22, 10).target == 4, "staged fill window kept");
+    require(!model_pixel(32, 10).in_transition && !model_pixel(42, 10).in_transition, "image windows dropped");
+    finish_run(5);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] w[$];
+    logic [3:0] nibbles[$];
+    int accepted;
+    int edges;
+
+    power_on(0);
+    setup(5, 0, 4095);
+    add_register(w, REG_BAND, 1);
+    add_register(w, REG_CHARGE_LIMIT, 40);
+    send_wait(w);
+    wait_quiet();
+    w.delete();
+    add_fill(w, 2, 0, 124, 0, 20);
+    send(w);
+    wait_frame_start();
+
+    // A window staged for the next frame, then an image window cut by the reset
+    wait_frame_start();
+    wait_cycles(300);
+    w.delete();
+    add_fill(w, 3, 0, 50, 30, 40);
+    send_wait(w);
+    w.delete();
+    random_nibbles(nibbles, 1600, 1, 5);
+    add_image(w, 0, 49, 50, 65, nibbles);
+    accepted = host_words_accepted;
+    send(w);
+    while (host_words_accepted < accepted + 40)
+      @(posedge host_clk);
+    #(host_period * 0.27);
+    core_rst_n = 1'b0;
+    for (edges = 0; edges < 3 && host_ready !== 1'b0; edges++) begin
+      @(posedge host_clk);
+      #1;
+    end
+    if (host_ready !== 1'b0)
+      fail("host_ready still high three host cycles after the core reset");
+    host_abort();
+    tracker.core_reset();
+    wait_host_cycles(6);
+    #(core_period * 0.6);
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+
+    // First packet: a full load, then the period; registers stay at reset
+    w.delete();
+    add_load(w, 6);
+    send(w);
+    expect_first_byte();
+    wait_host_ready(1);
+    wait_sent();
+    w.delete();
+    add_register(w, REG_FRAME_PERIOD, 0);
+    random_nibbles(nibbles, 200, 0, 7);
+    add_fill(w, 1, 0, 124, 0, 30);
+    add_image(w, 60, 84, 40, 47, nibbles);
+    send_wait(w);
+    wait_frames_done(frames_done + 3);
+    require(model_pixel(50, 10).source == 0 && !model_pixel(50, 10).in_transition, "pixels cleared by the reset");
+    require(tracker.model().band == 0 && tracker.model().charge_limit == RESET_CHARGE_LIMIT, "registers reset");
+    finish_run(3);
+  endtask
+
+  task automatic test_balance();
+    logic [31:0] w[$];
+    tcon_frame_model band0;
+    tcon_frame_model band1;
+    int limit = 10;
+    int held = -1;
+    int y_held = -1;
+    int y_ok = -1;
+    int z = -1;
+    int refused = -1;
+    int u = -1;
+    int e1 = -1;
+    int e2 = -1;
+    int f1 = -1;
+    int fa = -1;
+    int fb = -1;
+    int fc = -1;
+    int g1 = -1;
+    int ga = -1;
+    int gb = -1;
+    int gc = -1;
+    int first;
+
+    power_on(0);
+    setup(1, 0, limit);
+    band0 = tracker.model().copy();
+    band1 = band0.copy();
+    band1.set_band(1);
+
+    // Colors for each case, from the tables' peak charges
+    for (int x = 1; x < COLORS; x++) begin
+      int step0 = level_step(band1.table_level(1, x, 0));
+      if (held < 0 && !band0.may_start(0, x, 0) && band1.may_start(0, x, 0))
+        held = x;
+      if (y_held < 0 && !band1.may_start(0, x, 0))
+        y_held = x;
+      if (band1.may_start(0, x, 0)) begin
+        if (y_ok < 0)
+          y_ok = x;
+        if (z < 0 && band1.may_start(x, 0, step0))
+          z = x;
+        if (refused < 0 && !band1.may_start(x, 0, step0))
+          refused = x;
+      end
+    end
+    for (int x = 1; x < COLORS; x++) begin
+      int sum = 0;
+      int at30;
+      int at31;
+      if (!band1.may_start(0, x, 0))
+        continue;
+      for (int f = 0; f < 31; f++) begin
+        sum += level_step(band1.table_level(1, x, f));
+        if (f == 29)
+          at30 = sum;
+      end
+      at31 = sum;
+      if (u < 0 && band1.may_start(x, 0, at30) && band1.may_start(x, 0, at31))
+        u = x;
+      for (int y = 1; y < COLORS; y++)
+        if (e1 < 0 && y != x && band1.may_start(x, x, band1.net_charge[x]) && band1.may_start(x, y, band1.net_charge[x])) begin
+          e1 = x;
+          e2 = y;
+        end
+      for (int a = 1; a < COLORS; a++)
+        for (int b = 1; b < COLORS; b++)
+          for (int c = 1; c < COLORS; c++) begin
+            int n = band1.net_charge[x];
+            if (a == x || b == x || c == x || a == b || b == c || a == c)
+              continue;
+            if (f1 < 0 && !band1.may_start(x, a, n) && band1.may_start(x, b, n) && band1.may_start(x, c, n)) begin
+              f1 = x;
+              fa = a;
+              fb = b;
+              fc = c;
+            end
+            if (g1 < 0 && band1.may_start(x, a, n) && band1.may_start(x, c, n)) begin
+              g1 = x;
+              ga = a;
+              gb = b;
+              gc = c;
+            end
+          end
+    end
+    note($sformatf("balance colors: held %0d, held %0d then %0d, truncate %0d, refused %0d, midpoint %0d, drop %0d then %0d, tail %0d: %0d %0d %0d, tail %0d: %0d %0d %0d",
+                   held, y_held, y_ok, z, refused, u, e1, e2, f1, fa, fb, fc, g1, ga, gb, gc));
+    require_setup(held > 0 && y_held > 0 && y_ok > 0 && z > 0 && refused > 0 && u > 0 && e1 > 0 && f1 > 0 && g1 > 0,
+                  "colors for every balance case");
+    require_setup(!band0.may_start(0, 0, 0) && band1.may_start(0, 0, 0), "a refresh held in band 0 only");
+
+    // Held targets alone, a refresh among them: one frame, then none
+    add_fill(w, held, 0, 9, 0, 3);
+    add_fill(w, 0, 10, 19, 0, 3);
+    send_wait(w);
+    wait_frames_done(1);
+    wait_quiet();
+    expect_no_frame(2 * FRAME_CYCLES + 4000, "held target");
+    require(model_pixel(0, 0).head == held && !model_pixel(0, 0).in_transition, "target held by the limit");
+    require(model_pixel(0, 20).head == 0 && !model_pixel(0, 20).in_transition, "refresh held by the limit");
+
+    // A band change while it is held: one recheck frame starts it
+    w.delete();
+    add_register(w, REG_BAND, 1);
+    first = frames_done;
+    send_wait(w);
+    wait_frames_done(first + 1);
+    require(model_pixel(0, 0).in_transition && model_pixel(0, 0).target == held, "held target started after the band change");
+    require(model_pixel(0, 20).in_transition && model_pixel(0, 20).target == 0, "held refresh started after the band change");
+
+    // Frames now run back to back
+    w.delete();
+    add_fill(w, y_held, 0, 9, 10, 13);
+    add_fill(w, z, 0, 9, 20, 23);
+    add_fill(w, refused, 0, 9, 60, 63);
+    add_fill(w, u, 0, 9, 30, 33);
+    add_fill(w, u, 0, 9, 70, 73);
+    add_fill(w, e1, 0, 9, 40, 43);
+    add_fill(w, f1, 0, 9, 50, 53);
+    add_fill(w, g1, 0, 9, 80, 83);
+    send_next_frame(w);
+    first = frames_started + 1;
+
+    w.delete();
+    add_fill(w, y_ok, 0, 9, 10, 13);
+    add_fill(w, 0, 0, 9, 20, 23);
+    add_fill(w, 0, 0, 9, 60, 63);
+    add_fill(w, e1, 0, 9, 40, 43);
+    add_fill(w, fa, 0, 9, 50, 53);
+    add_fill(w, ga, 0, 9, 80, 83);
+    send_next_frame(w);
+
+    w.delete();
+    add_fill(w, e2, 0, 9, 40, 43);
+    add_fill(w, fb, 0, 9, 50, 53);
+    add_fill(w, gb, 0, 9, 80, 83);
+    send_next_frame(w);
+
+    w.delete();
+    add_fill(w, fc, 0, 9, 50, 53);
+    add_fill(w, gc, 0, 9, 80, 83);
+    send_next_frame(w);
+    wait_frames_done(first + 3);
+    require(model_pixel(10, 0).in_transition && model_pixel(10, 0).target == y_ok
+            && model_pixel(10, 0).head == EMPTY, "startable tail behind a held head");
+    require(model_pixel(20, 0).source == z && model_pixel(20, 0).target == 0, "truncation");
+    require(model_pixel(60, 0).source == 0 && model_pixel(60, 0).head == 0, "truncation refused by the limit");
+    require(model_pixel(40, 0).head == e2 && model_pixel(40, 0).tail == EMPTY, "equal target dropped");
+    require(model_pixel(50, 0).head == fa && model_pixel(50, 0).tail == fc, "tail replaced");
+    require(model_pixel(80, 0).head == ga && model_pixel(80, 0).tail == gc, "tail replaced behind a startable head");
+
+    // Truncation at phase 31, none at phase 32
+    while (model_pixel(70, 0).phase != 30 && frames_started < first + 40)
+      wait_frame_start();
+    w.delete();
+    add_fill(w, 0, 0, 9, 70, 73);
+    wait_cycles(200);
+    send_wait(w);
+    wait_frame_start();
+    w.delete();
+    add_fill(w, 0, 0, 9, 30, 33);
+    wait_cycles(200);
+    send_wait(w);
+    wait_frames_done(frames_started + 1);
+    require(model_pixel(70, 0).source == u && model_pixel(70, 0).phase < 5, "truncation at phase 31");
+    require(model_pixel(30, 0).source == 0 && model_pixel(30, 0).head == 0, "no truncation at phase 32");
+
+    // Queued targets start when the transitions end
+    wait_frames_done(first + 66);
+    require(model_pixel(50, 0).in_transition && model_pixel(50, 0).target == fc && model_pixel(50, 0).source == f1,
+            "replaced tail started");
+    require(model_pixel(40, 0).in_transition && model_pixel(40, 0).target == e2, "queued target started");
+    require(model_pixel(80, 0).in_transition && model_pixel(80, 0).target == ga && model_pixel(80, 0).head == gc,
+            "head started before the replaced tail");
+    finish_run(68);
+  endtask
+
+  task automatic test_images();
+    logic [31:0] w[$];
+    logic [3:0] nibbles[$];
+    int color_a;
+    int first;
+
+    power_on(0);
+    setup(7, 0, 4095);
+
+    // A whole image in bands of seven rows at full rate
+    for (int band = 0; band * 7 < ROWS; band++) begin
+      int row0 = band * 7;
+      int row1 = row0 + 6 > ROWS - 1 ? ROWS - 1 : row0 + 6;
+      nibbles.delete();
+      for (int r = row0; r <= row1; r++)
+        for (int c = 0; c < COLUMNS; c++)
+          if ((r == 0 && c < 2) || (r == ROWS - 1 && c >= COLUMNS - 2))
+            nibbles.push_back(4'd6);
+          else
+            nibbles.push_back(4'(random_range(0, 5)));
+      add_image(w, 0, 124, row0, row1, nibbles);
+    end
+    send_wait(w);
+    wait_frame_start();
+    while (tracker.pending_windows() > 0)
+      wait_frame_start();
+    wait_frame_start();
+    require(model_pixel(61, 100).in_transition && model_pixel(120, 3).in_transition
+            && !model_pixel(0, 0).in_transition, "image applied");
+
+    // Oversize window, then a normal packet
+    w.delete();
+    w.push_back({PKT_IMAGE, 19'd0, 9'd313});
+    w.push_back(rectangle(0, 124, 0, 9));
+    for (int i = 0; i < 313; i++)
+      w.push_back(random_word());
+    add_fill(w, 0, 1, 20, 0, 3);
+    send_next_frame(w);
+    wait_frame_start();
+    wait_frame_start();
+
+    // 32 windows in one frame and 32 others in the next
+    color_a = random_range(1, 5);
+    for (int set = 0; set < 2; set++) begin
+      w.delete();
+      for (int k = 0; k < 30; k++) begin
+        int pair0 = (4 * k) % 100;
+        int row0 = 4 * k > 110 ? 110 : 4 * k;
+        add_fill(w, random_range(0, 5), pair0, pair0 + 24, row0, row0 + 11 > ROWS - 1 ? ROWS - 1 : row0 + 11);
+      end
+      add_fill(w, set == 0 ? color_a : 0, 0, 3, 0, 2);
+      add_fill(w, set == 0 ? color_a : 0, 121, 124, 119, 121);
+      send_next_frame(w);
+      if (set == 0)
+        first = frames_started + 1;
+    end
+    wait_frames_done(frames_done + 3);
+    require(model_pixel(0, 0).source == color_a && model_pixel(0, 0).target == 0
+            && model_pixel(ROWS - 1, COLUMNS - 1).source == color_a, "first and last pairs took both sets");
+    finish_run(8);
+  endtask
+
+  task automatic test_loads();
+    logic [31:0] w[$];
+    logic [3:0] nibbles[$];
+    int accepted;
+    int first;
+
+    power_on(0);
+    setup(5, 0, 4095);
+
+    // Host reset in the middle of a load: the next window is dropped
+    add_load(w, 6);
+    accepted = host_words_accepted;
+    send(w);
+    while (host_words_accepted < accepted + 600)
+      @(posedge host_clk);
+    #(host_period * 0.63);
+    host_reset_pulse();
+    w.delete();
+    add_fill(w, 2, 0, 124, 0, 10);
+    send(w);
+    expect_first_byte();
+    wait_sent();
+    expect_no_frame(2 * FRAME_CYCLES, "window after an unfinished load");
+    w.delete();
+    add_load(w, 7);
+    send_wait(w);
+    wait_cycles(SCAN_MAX);
+    wait_quiet();
+    require(tracker.model().tables_valid, "load after the host reset completed");
+
+    // An image window followed by a load, which waits for the transitions
+    w.delete();
+    random_nibbles(nibbles, 480, 1, 5);
+    add_image(w, 0, 39, 0, 5, nibbles);
+    add_load(w, 8);
+    add_fill(w, 3, 0, 20, 50, 55);
+    send(w);
+    wait_frame_start();
+    first = frames_started;
+    wait_frames_done(first + 66);
+    require(model_pixel(52, 0).in_transition && model_pixel(52, 0).target == 3, "window behind the load applied");
+    finish_run(67);
+  endtask
+
+  task automatic test_staged_last();
+    logic [31:0] w[$];
+    int first;
+    int last;
+
+    power_on(0);
+    setup(9, 0, 4095);
+    add_fill(w, 2, 30, 60, 40, 50);
+    send(w);
+    wait_frame_start();
+    first = frames_started;
+    while (!tracker.last_phase_next() && frames_started < first + 70)
+      wait_frame_start();
+    last = frames_started;
+    require(last == first + 63, "the last frame of the transition found");
+
+    w.delete();
+    add_fill(w, 4, 0, 40, 60, 70);
+    wait_cycles(2000);
+    send_wait(w);
+    wait_cycles(FRAME_CYCLES - 2000 - 400 - 64);
+    w.delete();
+    add_fill(w, 5, 0, 20, 80, 85);
+    send_wait(w);
+    wait_frames_done(last + 3);
+    require(model_pixel(65, 10).in_transition && model_pixel(65, 10).target == 4, "window of the last frame applied");
+    require(model_pixel(82, 10).in_transition && model_pixel(82, 10).target == 5, "late window applied");
+    finish_run(67);
+  endtask
+
+  function automatic logic [31:0] random_rectangle(bit valid);
+    int pair0 = random_range(0, 124);
+    int pair1 = pair0 + random_range(0, 30);
+    int row0 = random_range(0, 121);
+    int row1 = row0 + random_range(0, 20);
+    if (pair1 > 124)
+      pair1 = 124;
+    if (row1 > 121)
+      row1 = 121;
+    if (!valid)
+      case (random_range(0, 2))
+        0: return rectangle(pair1 + 1, pair0, row0, row1);
+        1: return rectangle(pair0, random_range(125, 127), row0, row1);
+        default: return rectangle(pair0, pair1, row0, random_range(122, 127));
+      endcase
+    return rectangle(pair0, pair1, row0, row1) | (random_range(0, 3) == 0 ? 32'h8080_8080 : 0);
+  endfunction
+
+  function automatic void add_random_packet(ref logic [31:0] w[$]);
+    logic [3:0] nibbles[$];
+    int kind = random_range(0, 99);
+    if (kind < 35) begin
+      w.push_back({PKT_FILL, 25'd0, 3'(random_range(0, 7))});
+      w.push_back(random_rectangle(random_range(0, 9) != 0));
+    end else if (kind < 62) begin
+      int pair0 = random_range(0, 120);
+      int pairs = random_range(1, 12);
+      int row0 = random_range(0, 110);
+      int rows = random_range(1, 10);
+      int count;
+      if (pair0 + pairs > 125)
+        pairs = 125 - pair0;
+      count = (2 * pairs * rows + 7) / 8;
+      if (random_range(0, 9) == 0)
+        count = count + (random_range(0, 1) ? 1 : -1);
+      w.push_back({PKT_IMAGE, 19'd0, 9'(count)});
+      w.push_back(rectangle(pair0, pair0 + pairs - 1, row0, row0 + rows - 1));
+      for (int i = 0; i < count; i++)
+        w.push_back(random_word());
+    end else if (kind < 75) begin
+      w.push_back({4'(random_range(0, 1) ? 0 : random_range(5, 15)), 28'(random_word())});
+    end else if (kind < 88) begin
+      logic [7:0] address = 8'(random_range(4, 255));
+      add_register(w, address, random_word());
+    end else if (kind < 93) begin
+      add_register(w, REG_FRAME_PERIOD, random_range(0, FRAME_CYCLES) | 32'hff00_0000);
+    end else begin
+      w.push_back({PKT_IMAGE, 19'd0, 9'd250});
+      w.push_back(rectangle(0, 124, random_range(0, 100), random_range(0, 100)));
+      for (int i = 0; i < 250; i++)
+        w.push_back(random_word());
+    end
+  endfunction
+
+  task automatic test_random();
+    logic [31:0] w[$];
+    int variant = 10 + seed % 5;
+    int limit = seed % 2 ? random_range(4, 24) : random_range(100, 4095);
+
+    power_on(0);
+    setup(variant, random_range(0, 1) ? 0 : FRAME_CYCLES, limit);
+    for (int round = 0; round < 5 && frames_done < 10; round++) begin
+      w.delete();
+      if (tracker.quiet()) begin
+        if (random_range(0, 1))
+          add_register(w, REG_CHARGE_LIMIT, random_range(0, 1) ? random_range(2, 30) : random_range(0, 4095));
+        if (random_range(0, 2) == 0)
+          add_register(w, REG_BAND, (tracker.model().band + random_range(1, 3)) % 4);
+      end
+      host_gap_percent = random_range(0, 2) == 0 ? 0 : random_range(5, 70);
+      for (int k = random_range(6, 20); k > 0; k--)
+        add_random_packet(w);
+      send_wait(w);
+      if (tracker.quiet())
+        wait_cycles(2000);
+      else
+        wait_frame_start();
+      wait_cycles(random_range(0, FRAME_CYCLES));
+    end
+    host_gap_percent = 0;
+    wait_frames_done(frames_done + 2);
+    finish_run(2);
+  endtask
+
+  // Run the test named by +test, under a watchdog
+  initial begin
+    realtime limit_ns;
+    #2;
+    case (test_name)
+      "balance", "loads", "staged_last": limit_ns = 16.0e6;
+      "images": limit_ns = 8.0e6;
+      default: limit_ns = 4.0e6;
+    endcase
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: test %s still running after %0.1f ms", test_name, limit_ns / 1.0e6));
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+    note($sformatf("test %s, seed %0d, core_clk %0.3f ns, host_clk %0.3f ns", test_name, seed, core_period,
+                   host_period));
+    case (test_name)
+      "workload": test_workload();
+      "virus": test_virus();
+      "idle": test_idle();
+      "bist": test_bist();
+      "host_reset": test_host_reset();
+      "core_reset": test_core_reset();
+      "balance": test_balance();
+      "images": test_images();
+      "loads": test_loads();
+      "staged_last": test_staged_last();
+      "random": test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run(0);
+      end
+    endcase
+  end
+
+endmodule
