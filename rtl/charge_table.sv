@@ -119,10 +119,18 @@ module charge_table #(
         end
     end
 
-    // Read ports. Colors 6 and 7 give values that the lanes ignore
+    // Read ports
+    // Colors 6 and 7 never form a transition, and the lanes ignore what such
+    // a lookup gives. We still read entry 0 for them, so that no read runs
+    // past the table and the netlist holds no undefined value.
     for (genvar i = 0; i < PORTS; i++) begin : g_port
-        assign lookup_high[i] = high_q[lookup_from[i]][lookup_to[i]];
-        assign lookup_low[i] = low_q[lookup_from[i]][lookup_to[i]];
+        logic [2:0] from_index;
+        logic [2:0] to_index;
+
+        assign from_index = lookup_from[i] > 3'd5 ? 3'd0 : lookup_from[i];
+        assign to_index = lookup_to[i] > 3'd5 ? 3'd0 : lookup_to[i];
+        assign lookup_high[i] = high_q[from_index][to_index];
+        assign lookup_low[i] = low_q[from_index][to_index];
     end
 
 endmodule

@@ -61,7 +61,10 @@ module pixel_datapath (
         end
     end
 
-    assign lane_enable = wave_clock_enable | load_write | load_write_q | scan_busy | test_mode;
+    // Gates stay open during reset, so that every register behind them takes
+    // its reset value in a simulator that applies an asynchronous clear only
+    // on the clear's own edge.
+    assign lane_enable = wave_clock_enable | load_write | load_write_q | scan_busy | test_mode | !rst_n;
 
     clock_gate u_gate_lanes (
         .clk        (clk),

@@ -70,7 +70,8 @@ module row_output (
     logic [ROW_BITS-1:0] row_burst;
 
     // In test mode the gate stays open, so that scan capture reaches the row registers.
-    assign buffer_enable = px_valid || burst_on || test_mode;
+    // Open during reset, like every gate of the core
+    assign buffer_enable = px_valid || burst_on || test_mode || !rst_n;
 
     clock_gate u_buffer_gate (
         .clk        (clk),

@@ -33,7 +33,8 @@ module state_banks (
     logic east_clk;
 
     // Column clocks, banks 0-3 west and 4-7 east
-    assign gate_enable = clock_enable | test_mode;
+    // Open during reset, like every gate of the core
+    assign gate_enable = clock_enable | test_mode | !rst_n;
 
     clock_gate u_gate_west (
         .clk        (clk),
