@@ -447,7 +447,10 @@ Clock gates sit at the head of each unit group, next to its loads, not at the
 root: one for each bank column's registers and macro clocks, one for the
 waveform tables and lanes, one for the window table's match stages, and one for
 ``row_output``. ``frame_scheduler`` opens them a few cycles before a frame or
-clearing pass and closes them a few cycles after. Every gate's enable also
+clearing pass and closes them a few cycles after. The window table's active
+set loads only at a frame's pair 0, so its fields sit behind a gate of their
+own instead of a hold multiplexer on every bit. All gates are open while the
+core is in reset, so every register behind them takes its reset value. Every gate's enable also
 takes ``test_mode``, so BIST sees free-running registers, and the gates' test
 enable is ``scan_en``.
 
