@@ -437,12 +437,26 @@ module tcon_tb;
     finish_run(3);
   endtask
 
+  function automatic int due_pixels();
+    tcon_frame_model m = tracker.model();
+    int count = 0;
+    for (int i = 0; i < PIXELS; i++)
+      if (m.pixel_due(m.pixel[i]))
+        count++;
+    return count;
+  endfunction
+
   task automatic test_idle();
     logic [31:0] w[$];
+    logic [3:0] nibbles[$];
     tcon_frame_model m;
+    tcon_frame_model trial;
     int color = -1;
+    int moving = -1;
+    int limit = 0;
     longint activity;
     int count;
+    int first;
 
     power_on(0);
     setup(2, 0, 0);
@@ -470,7 +484,46 @@ module tcon_tb;
       fail($sformatf("%0d cycles of panel activity while idle", panel_activity - activity));
     if (frames_started != count)
       fail("frame while idle");
-    finish_run(1);
+
+    // The tightest limit at which a pixel can go from 0 to a color and back,
+    // the way back fitting exactly
+    trial = m.copy();
+    for (int x = 1; x < COLORS; x++) begin
+      int fit = m.net_charge[x] + m.peak_high[6 * x];
+      trial.charge_limit = fit;
+      if (fit >= 0 && (moving < 0 || fit < limit) && trial.may_start(0, x, 0)
+          && trial.may_start(x, 0, m.net_charge[x])) begin
+        moving = x;
+        limit = fit;
+      end
+    end
+    require_setup(moving > 0, "a color whose way back fits the limit exactly");
+    note($sformatf("pixel (0, 0) goes to color %0d and back at charge_limit %0d", moving, limit));
+
+    // Pixel (0, 0) alone keeps the frames going, at periods that leave gaps
+    // between them. Its queued target, which fits exactly, is then the only
+    // reason for one more frame.
+    w.delete();
+    add_register(w, REG_CHARGE_LIMIT, limit);
+    add_register(w, REG_FRAME_PERIOD, FRAME_CYCLES + 5);
+    nibbles = '{4'(moving), 4'd6};
+    add_image(w, 0, 0, 0, 0, nibbles);
+    send_wait(w);
+    wait_frame_start();
+    first = frames_started;
+    while (model_pixel(0, 0).phase < 32 && frames_started < first + 40)
+      wait_frame_start();
+    w.delete();
+    add_register(w, REG_FRAME_PERIOD, FRAME_CYCLES + 250);
+    nibbles = '{4'd0, 4'd6};
+    add_image(w, 0, 0, 0, 0, nibbles);
+    send_next_frame(w);
+    wait_frames_done(first + 63);
+    require(!model_pixel(0, 0).in_transition && model_pixel(0, 0).head == 0 && due_pixels() == 1,
+            "pixel (0, 0) alone due, with a target that fits the limit exactly");
+    wait_frames_done(first + 64, 2 * FRAME_CYCLES + START_SLACK);
+    require(model_pixel(0, 0).in_transition && model_pixel(0, 0).target == 0, "target at the limit started");
+    finish_run(66);
   endtask
 
   task automatic test_bist();
@@ -659,6 +712,8 @@ module tcon_tb;
     int ga = -1;
     int gb = -1;
     int gc = -1;
+    int exact = 0;
+    int beyond = 0;
     int first;
 
     power_on(0);
@@ -757,6 +812,9 @@ module tcon_tb;
     add_fill(w, e1, 0, 9, 40, 43);
     add_fill(w, f1, 0, 9, 50, 53);
     add_fill(w, g1, 0, 9, 80, 83);
+    for (int s = 1; s < COLORS; s++)
+      if (band1.may_start(0, s, 0))
+        add_fill(w, s, 20, 59, 86 + 6 * s, 89 + 6 * s);
     send_next_frame(w);
     first = frames_started + 1;
 
@@ -767,6 +825,11 @@ module tcon_tb;
     add_fill(w, e1, 0, 9, 40, 43);
     add_fill(w, fa, 0, 9, 50, 53);
     add_fill(w, ga, 0, 9, 80, 83);
+    for (int s = 1; s < COLORS; s++)
+      if (band1.may_start(0, s, 0))
+        for (int t = 1; t < COLORS; t++)
+          if (t != s)
+            add_fill(w, t, 12 + 8 * t, 17 + 8 * t, 86 + 6 * s, 89 + 6 * s);
     send_next_frame(w);
 
     w.delete();
@@ -811,13 +874,41 @@ module tcon_tb;
     require(model_pixel(40, 0).in_transition && model_pixel(40, 0).target == e2, "queued target started");
     require(model_pixel(80, 0).in_transition && model_pixel(80, 0).target == ga && model_pixel(80, 0).head == gc,
             "head started before the replaced tail");
+
+    // A refresh of each finished color, in the next frame
+    w.delete();
+    for (int s = 1; s < COLORS; s++)
+      if (band1.may_start(0, s, 0))
+        add_fill(w, s, 12 + 8 * s, 17 + 8 * s, 86 + 6 * s, 89 + 6 * s);
+    send_next_frame(w);
+    wait_frames_done(frames_started + 1);
+
+    // Each target behind a finished transition, started or held
+    for (int s = 1; s < COLORS; s++) begin
+      int n = band1.net_charge[s];
+      if (!band1.may_start(0, s, 0))
+        continue;
+      for (int t = 1; t < COLORS; t++) begin
+        pixel_t p = model_pixel(86 + 6 * s, 16 * t + 24);
+        if (band1.may_start(s, t, n)) begin
+          if (n + band1.peak_high[6 * s + t] == limit || n + band1.peak_low[6 * s + t] == -limit)
+            exact++;
+          require(p.in_transition && p.source == s && p.target == t,
+                  $sformatf("transition %0d to %0d started", s, t));
+        end else begin
+          beyond++;
+          require(!p.in_transition && p.source == s && p.head == t,
+                  $sformatf("transition %0d to %0d held", s, t));
+        end
+      end
+    end
+    require(exact > 0 && beyond > 0, "transitions at the limit and beyond it");
     finish_run(68);
   endtask
 
   task automatic test_images();
     logic [31:0] w[$];
     logic [3:0] nibbles[$];
-    int color_a;
     int first;
 
     power_on(0);
@@ -855,24 +946,52 @@ module tcon_tb;
     wait_frame_start();
     wait_frame_start();
 
-    // 32 windows in one frame and 32 others in the next
-    color_a = random_range(1, 5);
-    for (int set = 0; set < 2; set++) begin
-      w.delete();
-      for (int k = 0; k < 30; k++) begin
-        int pair0 = (4 * k) % 100;
-        int row0 = 4 * k > 110 ? 110 : 4 * k;
-        add_fill(w, random_range(0, 5), pair0, pair0 + 24, row0, row0 + 11 > ROWS - 1 ? ROWS - 1 : row0 + 11);
-      end
-      add_fill(w, set == 0 ? color_a : 0, 0, 3, 0, 2);
-      add_fill(w, set == 0 ? color_a : 0, 121, 124, 119, 121);
-      send_next_frame(w);
-      if (set == 0)
-        first = frames_started + 1;
+    // 40 windows in one frame's time, 32 of them overlapping in a grid of 4 by
+    // 8 and 8 in a row. The first 32 take the next frame and the other 8 the
+    // frame after it. One small window starts at pair 0 below row 0, so that
+    // no window of the first frame covers pair (0, 0).
+    w.delete();
+    for (int k = 0; k < 40; k++) begin
+      int pair0 = 31 * (k % 4);
+      int row0 = 1 + 15 * (k / 4);
+      if (k == 17)
+        add_fill(w, (3 * k + 1) % 7, 0, 2, 5, 8);
+      else if (k < 32)
+        add_fill(w, (3 * k + 1) % 7, pair0, pair0 + 34 > 124 ? 124 : pair0 + 34, row0,
+                 row0 + 17 > ROWS - 1 ? ROWS - 1 : row0 + 17);
+      else
+        add_fill(w, (k + 2) % 6, 15 * (k - 32) + 2, 15 * (k - 32) + 19 > 124 ? 124 : 15 * (k - 32) + 19, 62, 69);
     end
-    wait_frames_done(frames_done + 3);
-    require(model_pixel(0, 0).source == color_a && model_pixel(0, 0).target == 0
-            && model_pixel(ROWS - 1, COLUMNS - 1).source == color_a, "first and last pairs took both sets");
+    send_next_frame(w);
+    first = frames_started + 1;
+
+    // 24 more while that frame runs, behind the 8 left over. Nops put the
+    // image's first target word on a ring address with bit 2 set, counting
+    // from the clear at power-on.
+    w.delete();
+    while (((host_words_accepted + w.size() + 2) & 4) == 0)
+      w.push_back({PKT_NOP, 28'd0});
+    random_nibbles(nibbles, 160, 0, 7);
+    add_image(w, 40, 49, 74, 81, nibbles);
+    for (int k = 1; k < 24; k++) begin
+      if (k == 9)
+        add_fill(w, 2, 0, 1, 0, 1);
+      else if (k == 23)
+        add_fill(w, 0, 118, 124, 116, 121);
+      else
+        add_fill(w, (3 * k) % 8, (5 * k) % 100, (5 * k) % 100 + 20, 84 + 3 * (k % 8), 89 + 3 * (k % 8));
+    end
+    send_next_frame(w);
+    wait_frames_done(first);
+    require(tracker.model().given[pixel_index(40, 10)] == 4 && tracker.model().given[pixel_index(6, 2)] == 3
+            && tracker.model().given[0] == NO_TARGET, "first 32 windows applied");
+    wait_frames_done(first + 1);
+    require(tracker.model().given[0] == 2 && tracker.model().given[pixel_index(65, 240)] == 5
+            && tracker.model().given[pixel_index(74, 80)] == (nibbles[0] < 6 ? nibbles[0] : NO_TARGET),
+            "8 windows left over and 24 more applied");
+    require(model_pixel(0, 0).in_transition && model_pixel(0, 0).target == 2
+            && model_pixel(ROWS - 1, COLUMNS - 1).source == 3 && model_pixel(ROWS - 1, COLUMNS - 1).target == 0,
+            "first and last pairs took both sets");
     finish_run(8);
   endtask
 
@@ -1039,7 +1158,7 @@ module tcon_tb;
     realtime limit_ns;
     #2;
     case (test_name)
-      "balance", "loads", "staged_last": limit_ns = 16.0e6;
+      "idle", "balance", "loads", "staged_last": limit_ns = 16.0e6;
       "images": limit_ns = 8.0e6;
       default: limit_ns = 4.0e6;
     endcase

@@ -194,6 +194,16 @@ package tcon_tb_pkg;
       return model.due || recheck || pending.size() > 0;
     endfunction
 
+    function string frame_reason();
+      if (model.due)
+        return "pixels due";
+      if (recheck)
+        return "recheck after a load or band change";
+      if (pending.size() == 0)
+        return "none";
+      return $sformatf("window %s staged", pending[0].window.describe());
+    endfunction
+
     function bit same_as(tcon_hypothesis other);
       if (next_event != other.next_event || recheck != other.recheck || pending.size() != other.pending.size())
         return 0;
@@ -363,8 +373,9 @@ package tcon_tb_pkg;
       bit allowed = 0;
       bit early_due = 1;
       bit late_due = 1;
-      longint interval;
-      int period;
+      bit staged = 1;
+      longint interval = cycle - last_start;
+      int period = effective_period(period_value);
 
       foreach (hypotheses[i]) begin
         tcon_hypothesis h = hypotheses[i];
@@ -377,13 +388,17 @@ package tcon_tb_pkg;
           early_due = 0;
         if (!h.model.due)
           late_due = 0;
+        if (!(h.pending.size() > 0 && h.reason_cycle < last_start
+              && h.pending[0].cycle + STAGE_MAX + LATENCY_MAX < last_start + period))
+          staged = 0;
       end
       if (!allowed)
         fail("frame started although no pixel was due and no window was staged");
 
+      // A frame due long before its slot starts right at the period. A frame
+      // due only from the last pairs may take up to 64 cycles more when the
+      // slot comes before their flags are known.
       if (last_start >= 0) begin
-        interval = cycle - last_start;
-        period = effective_period(period_value);
         if (interval < FRAME_CYCLES)
           fail($sformatf("gate_start %0d cycles after the previous one", interval));
         else if (period_cycle < last_start - 20000) begin
@@ -391,6 +406,12 @@ package tcon_tb_pkg;
             fail($sformatf("frame started %0d cycles after the previous one, period %0d", interval, period));
           else if (early_due && interval != period)
             fail($sformatf("frame due from the pixels started %0d cycles after the previous one, expected %0d",
+                           interval, period));
+          else if (staged && interval != period)
+            fail($sformatf("frame due from a staged window started %0d cycles after the previous one, expected %0d",
+                           interval, period));
+          else if (late_due && period > 15259 + 64 && interval != period)
+            fail($sformatf("frame due from the last pairs started %0d cycles after the previous one, expected %0d",
                            interval, period));
           else if (late_due && period == FRAME_CYCLES && interval != period
                    && (interval < 15259 || interval > 15259 + 64))
@@ -555,12 +576,14 @@ package tcon_tb_pkg;
         if (core_cycle <= deadline)
           alive.push_back(h);
         else if (reason == "")
-          reason = h.model.due ? "pixels due" : h.recheck ? "recheck after a load or band change"
-                 : $sformatf("window %s staged", h.pending[0].window.describe());
+          reason = h.frame_reason();
       end
+
+      // The frames that follow can no longer be matched, so the run ends here
       if (alive.size() == 0) begin
         fail($sformatf("no frame started since cycle %0d although one was due (%s)", last_start, reason));
         missing_reported = 1;
+        stop_requested = 1;
       end else begin
         hypotheses = alive;
       end
