@@ -45,7 +45,12 @@ grep '^x ' in/findings.txt | sed 's/^/note: undefined in reference: /' || true
 
 # Candidate, with the scan outputs cut off as in the reference
 if [ "$scan" = scan ]; then
-    python3 "$project/flow/cut_ports.py" scan_out < "$netlist" > in/net.v
+    python3 "$project/flow/cut_ports.py" scan_out < "$netlist" \
+        | python3 "$project/flow/hold_input_pad.py" scan_en 0 > in/net.v
+    # The pads are boxes to the checker, so scan_en is held low behind its
+    # pad on both sides.
+    python3 "$project/flow/hold_input_pad.py" scan_en 0 < in/ref.v > in/ref_held.v
+    mv in/ref_held.v in/ref.v
 else
     cp "$netlist" in/net.v
 fi
