@@ -46,6 +46,12 @@ export BANK_PAIR_GAP = 7.56
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export DONT_BUFFER_PORTS = 1
 
+# Scan
+# The flops become scan flops after the floorplan, ahead of the power grid,
+# and the chains are stitched by location after the global placement.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # Utilization
 # Planned at 52% of the core with macros. Scan flops add up to 13% to the
 # cell area after the floorplan, and the floorplan check counts them in.
@@ -54,6 +60,7 @@ export SCAN_AREA_SHARE = 13
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pad_straps.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -64,11 +71,53 @@ export GPL_TIMING_DRIVEN = 1
 # placement buffers the settled design instead.
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer does not see the routing layer adjustments, so it swells cells
+# until the routes use half of the plain capacity, and pads each cell by a
+# site. With these the lanes and the charge table, where Metal3 and Metal5
+# overflowed, route globally without overflow.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.5
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 export PLACE_DIR = $(DESIGN_BUILD_DIR)/place
 
+# Clock tree
+# The cells' fanout limit of 8 binds the leaves of the tree too. The trunk
+# from the west pad to the far corner runs about 6 mm: with buffers every
+# 160 um the tree took 4.2 ns, over the 3.5 ns that the budgets allow, and
+# with 600 um and a skew bound of 0.2 ns 3.0 ns. Without the bound the
+# builder spends skew on timing and the tree comes later. The flow's own
+# repair after the tree is skipped, since clock_tree.tcl first hangs the
+# north output registers on their early branch and reads the constraints
+# again with propagated clocks. SDC_FILE is gone by then.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-distance_between_buffers 600 -max_skew 0.2
+export CTS_LATENCY_LIMIT = 3.5
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export CTS_REPORT = $(DESIGN_BUILD_DIR)/cts/clock_tree.rpt
+
+# Timing repair
+# Hold into the SRAMs needs a margin of 0.1 ns at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
 # Routing
 # Signals stay on Metal2 to Metal5. TopMetal1 and TopMetal2 carry the grid.
+# The layer adjustments are set just before global routing, where the
+# placer does not see them.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routing_resources.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fillers.tcl
+
+# Fillers
+# Decap cells break the Metal1 rule M1.b, so the rows get plain fillers.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/routed_report.tcl
+export FINAL_REPORT = $(DESIGN_BUILD_DIR)/final/routed.rpt

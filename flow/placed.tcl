@@ -36,3 +36,6 @@ close $report
 
 report_checks -path_delay max -corner slow -format end -group_path_count 20 > $::env(PLACE_DIR)/endpoints.rpt
 report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew cap fanout} > $::env(PLACE_DIR)/paths.rpt
+
+# Placed netlist for the equivalence check, without physical-only cells
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $::env(PLACE_DIR)/placed.v

@@ -41,3 +41,25 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Scan, added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four scan chains are stitched after the first global placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where chain 0 passes from host_clk to core_clk registers"
+
+# North outputs on the early clock branch
+[[timing.offset]]
+name = ["u_core.u_row_output.gate_*_q*", "u_core.u_row_output.src_latch_q*", "u_core.u_row_output.src_enable_q*", "u_core.u_row_output.src_data_q*", "u_core.u_row_output.src_clk_q*"]
+reason = "the gate and source outputs leave about 1.5 ns from the clock pad to their registers, so these registers hang on a short branch straight from the core_clk pad, not on the main tree"
+
+# Output pads against the board
+[[timing.macro_pin]]
+name = ["u_pad_src_*/pad", "u_pad_gate_*/pad", "u_pad_host_ready/pad", "u_pad_scan_out_*/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
+reason = "the 5 pF board load is above the 16 mA pad's Liberty max_capacitance of 2.1 pF but inside its delay tables, which reach 15 pF"
