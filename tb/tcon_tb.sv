@@ -1000,6 +1000,8 @@ module tcon_tb;
     logic [3:0] nibbles[$];
     int accepted;
     int first;
+    int held = 0;
+    int started = 0;
 
     power_on(0);
     setup(5, 0, 4095);
@@ -1034,8 +1036,23 @@ module tcon_tb;
     send(w);
     wait_frame_start();
     first = frames_started;
+
+    // Black over the finished image at a low limit, under the new tables
+    wait_frames_done(first + 64);
+    w.delete();
+    add_register(w, REG_CHARGE_LIMIT, 10);
+    add_fill(w, 1, 0, 39, 0, 5);
+    send_next_frame(w);
     wait_frames_done(first + 66);
     require(model_pixel(52, 0).in_transition && model_pixel(52, 0).target == 3, "window behind the load applied");
+    for (int i = 0; i < 480; i++) begin
+      pixel_t p = model_pixel(i / 80, i % 80);
+      if (p.source == 1 && !p.in_transition && p.head == 1)
+        held++;
+      else if (p.in_transition && p.target == 1)
+        started++;
+    end
+    require(held > 0 && started > 0, "black started on some pixels and held by the limit on others");
     finish_run(67);
   endtask
 
