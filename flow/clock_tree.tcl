@@ -38,7 +38,7 @@ proc add_cell {master name x y} {
 }
 
 proc add_net {name driver} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
     $net setSigType CLOCK
     [repeater_output $driver] connect $net
     return $net
