@@ -1,0 +1,82 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is the
+slow corner for setup and the fast corner for hold, in the flow's own view
+unless the record says sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area
+   * - :doc:`001_trial_placement`
+     - 30a8c0f
+     - detailed placement, ideal clocks
+     - +1.264
+     - 0
+     - not run
+     - not run
+     - not run
+     - 51.9% of the core
+   * - :doc:`002_first_bench`
+     - 5837b67
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`003_equivalence`
+     - 6557e2d
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`004_placed_equivalence`
+     - 76ec938
+     - detailed placement with scan
+     - +0.647
+     - 0
+     - not run
+     - not run
+     - not run
+     - 52.8% (53.7% with scan)
+   * - :doc:`005_early_signoff`
+     - 76ec938
+     - detailed placement, early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`006_first_routed_chip`
+     - 9ce1916
+     - sealed, filled GDS
+     - -0.314
+     - -1.885
+     - -0.005
+     - 0
+     - 0 router markers, decks not run
+     - 732,974 um2, 53.2%
+   * - :doc:`007_window_count`
+     - 3bc3ade
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,277 cells at 32 windows
