@@ -35,7 +35,7 @@ LEF_FILES := $(TECH_LEF) $(SC_LEF) $(IO_LEFS) $(ADDITIONAL_LEFS)
 FLOW_ARGS = DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final gds handoff signoff signoff-only check-scan \
+.PHONY: synth floorplan place cts route final gds handoff signoff signoff-only own-checks check-scan \
 	check-floorplan check-floorplan-fails ci-flow clean-flow
 
 # Synthesis
@@ -136,7 +136,13 @@ SIGNOFF_ONLY ?= slack,electrical
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# The project's own checks of the routed chip, each with its bad inputs
+own-checks: check-scan check-routed check-routed-fails
 
 signoff-only:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) \
@@ -184,3 +190,4 @@ clean-flow:
 	rm -rf $(FLOW_WORK) $(PLACE_DIR) $(dir $(CTS_REPORT)) $(FINAL_DIR) $(HANDOFF_DIR)
 
 include ci.mk
+include checks.mk

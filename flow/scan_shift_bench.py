@@ -11,6 +11,11 @@ RISE = 12.5
 STROBE = 10.0
 EXTRA_BITS = 128
 
+# core_clk reaches its registers 1.0 to 1.5 ns after host_clk reaches its
+# own in the routed chip, so the bench lets core_clk rise later. A chain that
+# passes between the domains without its lockup latch then loses a bit.
+CORE_LAG = 2.0
+
 
 def read_chains(path):
     chains = {}
@@ -47,10 +52,24 @@ def cut_link(netlist_text, name):
     # Layout names escape brackets with a backslash, the netlist escapes the
     # whole name and ends it with a space.
     plain = name.replace("\\", "")
-    pattern = re.compile(r"(\\?" + re.escape(plain) + r"\s*\((?:[^;]*?))\.SCD\(([^()]*)\)", re.DOTALL)
+    pattern = re.compile(r"(^\s*\w+\s+\\?" + re.escape(plain) + r"\s*\((?:[^;]*?))\.SCD\(([^()]*)\)",
+                         re.DOTALL | re.MULTILINE)
     text, count = pattern.subn(r"\1.SCD(1'b0)", netlist_text, count=1)
     if count != 1:
         raise SystemExit(f"no scan input of {plain} in the netlist")
+    return text
+
+
+def bypass_latch(netlist_text, name):
+    instance = re.search(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s*\((.*?)\);", netlist_text,
+                         re.DOTALL | re.MULTILINE)
+    if not instance:
+        raise SystemExit(f"no latch {name} in the netlist")
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", instance[1])}
+    pattern = re.compile(r"\.(?!Q\()(\w+)\(\s*" + re.escape(pins["Q"]) + r"\s*\)")
+    text, count = pattern.subn(lambda match: f".{match[1]}({pins['D']})", netlist_text)
+    if count == 0:
+        raise SystemExit(f"latch {name} drives nothing in the netlist")
     return text
 
 
@@ -58,6 +77,7 @@ def bench(lengths, patterns, bits):
     chains = len(lengths)
     cycles = max(lengths) + bits
     pattern_words = ",\n        ".join(f"{bits}'h{value:0{(bits + 3) // 4}x}" for value in patterns)
+    chain_lengths = ", ".join(str(length) for length in lengths)
     return f"""`timescale 1ns/1ps
 // Scan shift of the netlist, written from the chain order of the layout
 module scan_shift_tb;
@@ -65,20 +85,21 @@ module scan_shift_tb;
     localparam int CHAINS = {chains};
     localparam int BITS = {bits};
     localparam int CYCLES = {cycles};
-    localparam int LENGTH [CHAINS] = '{{{", ".join(str(length) for length in lengths)}}};
+    localparam int LENGTH [CHAINS] = '{{{chain_lengths}}};
     localparam logic [BITS-1:0] PATTERN [CHAINS] = '{{
         {pattern_words}
     }};
 
-    logic clock = 1'b0;
+    logic host_clock = 1'b0;
+    logic core_clock = 1'b0;
     logic [CHAINS-1:0] scan_in = '0;
     wire [CHAINS-1:0] scan_out;
 
     onitsha_tcon dut (
-        .core_clk  (clock),
+        .core_clk  (core_clock),
         .core_rst_n(1'b1),
         .host_rst_n(1'b1),
-        .host_clk  (clock),
+        .host_clk  (host_clock),
         .host_data (8'h00),
         .host_valid(1'b0),
         .host_ready(),
@@ -105,6 +126,7 @@ module scan_shift_tb;
     int compared [CHAINS];
     initial begin
         int total;
+        int right;
         for (int chain = 0; chain < CHAINS; chain++) begin
             errors[chain] = 0;
             compared[chain] = 0;
@@ -128,16 +150,22 @@ module scan_shift_tb;
                     end
                 end
             end
-            #{RISE - STROBE} clock = 1'b1;
-            #{PERIOD / 2} clock = 1'b0;
-            #{PERIOD - RISE - PERIOD / 2};
+            #{RISE - STROBE} host_clock = 1'b1;
+            #{CORE_LAG} core_clock = 1'b1;
+            #{PERIOD / 2 - CORE_LAG} host_clock = 1'b0;
+            #{CORE_LAG} core_clock = 1'b0;
+            #{PERIOD - RISE - PERIOD / 2 - CORE_LAG};
         end
         total = 0;
+        right = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
             $display("chain %0d: %0d flops, %0d bits compared, %0d wrong", chain, LENGTH[chain],
                      compared[chain], errors[chain]);
             total += errors[chain] + (compared[chain] != BITS);
+            right += compared[chain] - errors[chain];
         end
+        $display("summary: %0d chains of {chain_lengths} flops, %0d of %0d bits right at scan_out",
+                 CHAINS, right, CHAINS * BITS);
         if (total != 0) begin
             $error("scan shift failed");
         end else begin
@@ -160,7 +188,12 @@ def main():
                         help="tie the scan input of that flop low in a copy of the netlist")
     parser.add_argument("--length-offset", metavar="CHAIN:DELTA",
                         help="expect that chain longer by DELTA")
+    parser.add_argument("--bypass", metavar="LATCH",
+                        help="take that lockup latch out of its chain in a copy of the netlist")
     args = parser.parse_args()
+    for path in (args.chains, args.netlist):
+        if not Path(path).is_file():
+            raise SystemExit(f"scan shift bench: {path} is missing")
 
     chains = read_chains(args.chains)
     lengths = [len(chain) for chain in chains]
@@ -169,10 +202,15 @@ def main():
 
     netlist = Path(args.netlist).resolve()
     netlist_text = netlist.read_text()
+    text = netlist_text
     if args.cut:
         chain, position = (int(field) for field in args.cut.split(":"))
-        netlist = out / "cut_netlist.v"
-        netlist.write_text(cut_link(netlist_text, chains[chain][position]))
+        text = cut_link(text, chains[chain][position])
+    if args.bypass:
+        text = bypass_latch(text, args.bypass)
+    if text != netlist_text:
+        netlist = out / "changed_netlist.v"
+        netlist.write_text(text)
     if args.length_offset:
         chain, delta = (int(field) for field in args.length_offset.split(":"))
         lengths[chain] += delta
