@@ -337,7 +337,7 @@ proc loads_of {net} {
 
 set root [[pad_core_pin scan_en p2c] getNet]
 set root_buffer [odb::dbInst_create $block [master_like {^sg13g2_buf_8$}] scan_en_root]
-set root_net [odb::dbNet_create $block scan_en_root]
+set root_net [odb::dbNet_create $block scan_en_tree]
 foreach iterm [loads_of $root] {
     $iterm disconnect
     $iterm connect $root_net
