@@ -32,8 +32,8 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighol
 # The outline is frozen. floorplan.tcl derives it again from the pad ring and
 # the core ring space, and stops if the two differ. The core's corner sits on
 # the 0.48 um sites and the 3.78 um rows.
-export DIE_AREA = 0 0 3820 3820
-export CORE_AREA = 360 359.1 3460.8 3458.7
+export DIE_AREA = 0 0 3860 3860
+export CORE_AREA = 360 359.1 3499.68 3496.5
 export IO_SEALRING_OFFSET = 70
 export IO_BONDPAD_SIZE = 70
 export IO_LENGTH = 180
@@ -101,6 +101,11 @@ export CTS_REPORT = $(DESIGN_BUILD_DIR)/cts/clock_tree.rpt
 # Hold into the SRAMs needs a margin of 0.1 ns at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
+# The routed chip is repaired once more on extracted wires: hold to 0.05 ns,
+# and slew and load in every mode with 20% of each limit in hand.
+export ECO_HOLD_MARGIN = 0.05
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
 
 # Routing
 # Signals stay on Metal2 to Metal5. TopMetal1 and TopMetal2 carry the grid.
@@ -113,6 +118,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routing_resources.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fillers.tcl
+# The timing ECO follows detailed routing in the same step and routes what
+# it changed again.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_timing.tcl
 
 # Fillers
 # Decap cells break the Metal1 rule M1.b, so the rows get plain fillers.
