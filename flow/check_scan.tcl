@@ -127,6 +127,8 @@ proc scan_loads {net inverted} {
             lappend found [list $iterm $inverted]
         } elseif {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
             lappend found {*}[scan_loads [output_net $inst] [expr {$inverted ^ [inverts $inst]}]]
+        } elseif {[dict exists $::output_gates [$inst getName]] && $pin ne [dict get $::output_gates [$inst getName]]} {
+            lappend found {*}[scan_loads [output_net $inst] $inverted]
         }
     }
     return $found
@@ -147,6 +149,7 @@ foreach inst [$block getInsts] {
 puts "Scan check: [dict size $scan_flops] scan flops"
 
 # scan_en tree
+set ::output_gates {}
 set scan_en_pin [pad_core_pin scan_en p2c]
 set enabled {}
 set largest 0
@@ -167,6 +170,9 @@ if {$scan_en_pin eq "NULL" || [$scan_en_pin getNet] eq "NULL"} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SCE" && [dict exists $scan_flops [$inst getName]]} {
                 dict set enabled [$inst getName] $inverted
+            } elseif {!$inverted && [string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+                # AND gate that holds a scan_out pad low outside shift
+                dict set ::output_gates [$inst getName] [[$iterm getMTerm] getName]
             } elseif {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
                 incr buffers
                 lappend nets [list [output_net $inst] [expr {$inverted ^ [inverts $inst]}]]

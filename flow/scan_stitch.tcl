@@ -246,6 +246,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set latch_master [master_like {^sg13g2_dllrq_1$}]
 set tie_high [master_like {^sg13g2_tiehi$}]
 set tie_pin [output_pin $tie_high]
+set and_master [master_like {^sg13g2_and2_1$}]
 set latches {}
 set net_count 0
 file mkdir $::env(PLACE_DIR)
@@ -300,9 +301,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr position
     }
 
+    # The interface keeps scan_out low outside scan shift, as the RTL ties
+    # it, so the chain reaches its pad through an AND gate with scan_en.
     set scan_output [pad_core_pin "scan_out\[$chain\]" c2p]
     release $scan_output
-    $scan_output connect $source
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+    set gate_net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect [[pad_core_pin scan_en p2c] getNet]
+    [$gate findITerm [output_pin $and_master]] connect $gate_net
+    $scan_output connect $gate_net
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     lassign [center [$scan_output getInst]] pad_x pad_y
     set wire [expr {$wire + abs($pad_x - $x) + abs($pad_y - $y)}]
 
