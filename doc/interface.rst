@@ -160,6 +160,11 @@ Each reset pad is asserted asynchronously and released through a two-flop reset
 synchronizer of its own clock. A domain needs two rising edges of its clock
 after its pad rises before it leaves reset.
 
+With ``test_mode`` high the reset pads reach the registers directly and the
+synchronizers are bypassed, so that a scan shift never resets part of a chain.
+In scan and BIST the tester therefore changes the reset pads only while both
+clocks are stopped.
+
 Both pads low together (for at least two cycles of each clock) is a power-on
 reset. It also clears the target ring's pointers, which no single domain ever
 resets.

@@ -77,3 +77,27 @@ reason = "the gate and source outputs leave about 1.5 ns from the clock pad to t
 [[timing.macro_pin]]
 name = ["u_pad_src_*/pad", "u_pad_gate_*/pad", "u_pad_host_ready/pad", "u_pad_scan_out_*/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
 reason = "the 5 pF board load is above the 16 mA pad's Liberty max_capacitance of 2.1 pF but inside its delay tables, which reach 15 pF"
+
+# Clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.write_gray", "u_core.u_ring.free_gray", "u_core.u_host_link.flush_req", "u_core.u_parser.flush_ack", "u_core.u_parser.core_up"]
+reason = "the ring's Gray write and free pointers and the flush request, acknowledge and core-up levels each cross between host_clk and core_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+to = ["u_core.u_bist_start_sync.meta"]
+reason = "the tester's BIST start is asynchronous and enters through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "each reset pad is asserted asynchronously and released through a reset synchronizer of its own domain; the ring's clear, which takes both pads together, has one synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["bist", "shift"]
+reason = "with test_mode high the reset pads bypass the synchronizers so that a shift never resets part of a chain; the tester changes them only while both clocks are stopped (interface specification, Resets)"
