@@ -104,8 +104,10 @@ check-utilization-fails:
 	@echo "PASS $@: the check failed on every bad input"
 
 # Insertion delay
+# The parasitics are those of the routed report, extracted again with the
+# kit's via resistances and with bare pad nets, as sign-off reads them.
 INSERTION_RUN = INSERTION_LIBS="$(CORNER_LIBS_slow_1p08V_125C)" INSERTION_SDC=constraints/func.sdc \
-	INSERTION_SPEF=$(FLOW_RESULTS)/6_final.spef $(PNR_RUN) -threads $(CHECK_THREADS)
+	INSERTION_SPEF="$(FLOW_RESULTS)/6_final_report.spef $(FLOW_RESULTS)/6_final_report_pads.spef" $(PNR_RUN) -threads $(CHECK_THREADS)
 
 check-insertion:
 	mkdir -p $(CHECKS_DIR)

@@ -5,7 +5,7 @@ set limit $::env(CTS_LATENCY_LIMIT)
 set report_file $::env(INSERTION_REPORT)
 set faults {}
 
-foreach path [list $::env(INSERTION_DB) $::env(INSERTION_SDC) $::env(INSERTION_SPEF) {*}$::env(INSERTION_LIBS)] {
+foreach path [list $::env(INSERTION_DB) $::env(INSERTION_SDC) {*}$::env(INSERTION_SPEF) {*}$::env(INSERTION_LIBS)] {
     if {![file readable $path]} {
         puts "FAIL check-insertion: $path is missing"
         exit 1
@@ -19,7 +19,9 @@ foreach lib $::env(INSERTION_LIBS) {
 read_db $::env(INSERTION_DB)
 set ::clock_tree_built 1
 source $::env(INSERTION_SDC)
-read_spef $::env(INSERTION_SPEF)
+foreach spef $::env(INSERTION_SPEF) {
+    read_spef $spef
+}
 
 # Every driver on the clock network must have extracted parasitics. Names in
 # the report escape no brackets, which get_pins would take as a pattern.

@@ -1,5 +1,12 @@
 # Routed chip: clock trees, north outputs, timing, cells and supply feed points
 
+source [file join [file dirname [info script]] eco_parasitics.tcl]
+
+# Parasitics
+# The flow's extraction ahead of this report keeps the vias at the resistance
+# of the estimates and loads the pad nets, so we extract again.
+routed_parasitics $::env(RESULTS_DIR)/6_final_report.spef
+
 set report_file $::env(FINAL_REPORT)
 set report_title "Clock trees at the slow corner, with parasitics extracted from the routed chip"
 source [file join [file dirname [info script]] clock_report.tcl]
