@@ -121,7 +121,7 @@ handoff: gds
 	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
 	$(PNR_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract.log
 	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS="$(CORNER_LIBS_$(corner))" VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
-		VIEW_SDC=$(VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		VIEW_SDC=$(VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TECH_LEF=$(TECH_LEF) \
 		VIEW_NAME=$(DESIGN_NAME)_$(corner) VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef \
 		VIEW_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
 		$(PNR_RUN) flow/timing_view.tcl > $(HANDOFF_DIR)/view_$(corner).log &&) true

@@ -9,9 +9,9 @@ set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(VIEW_SPEF)
-read_spef $::env(VIEW_SPEF)
+# Parasitics as the routed report and sign-off read them
+source [file join [file dirname [info script]] eco_parasitics.tcl]
+routed_parasitics $::env(VIEW_SPEF)
 
 write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
 report_checks -path_delay min_max -format end -group_path_count 5
