@@ -116,7 +116,7 @@ check-insertion:
 	grep '^\(PASS\|FAIL\) check-insertion' $(CHECKS_DIR)/insertion.log || echo "FAIL $@: no verdict"; \
 	test $$status -eq 0 && grep -q '^PASS check-insertion' $(CHECKS_DIR)/insertion.log
 
-# Four buffers between the pad and the tree push every register late.
+# Twelve buffers between the pad and the tree push every register late.
 check-insertion-fails:
 	mkdir -p $(CHECKS_DIR)
 	INSERTION_DB=$(FLOW_RESULTS)/6_final.odb BUFFERED_DB=$(CHECKS_DIR)/root_buffers.odb \

@@ -1,6 +1,6 @@
 # Copy of a routed database with a chain of buffers on the core_clk root net
 
-set buffers 4
+set buffers 12
 
 foreach lib $::env(INSERTION_LIBS) {
     read_liberty $lib

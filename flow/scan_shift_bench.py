@@ -67,7 +67,9 @@ def bypass_latch(netlist_text, name):
         raise SystemExit(f"no latch {name} in the netlist")
     pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", instance[1])}
     pattern = re.compile(r"\.(?!Q\()(\w+)\(\s*" + re.escape(pins["Q"]) + r"\s*\)")
-    text, count = pattern.subn(lambda match: f".{match[1]}({pins['D']})", netlist_text)
+    # An escaped name ends at a space, which the pin's closing bracket needs.
+    source = pins["D"] + " " if pins["D"].startswith("\\") else pins["D"]
+    text, count = pattern.subn(lambda match: f".{match[1]}({source})", netlist_text)
     if count == 0:
         raise SystemExit(f"latch {name} drives nothing in the netlist")
     return text
