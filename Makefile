@@ -191,3 +191,4 @@ clean-flow:
 
 include ci.mk
 include checks.mk
+include power.mk

@@ -13,6 +13,10 @@ gds = "$build/final/onitsha_tcon.gds"
 # Power and IR under the power-virus run
 [power]
 workload = "$power_run"
+# The six core VDD and six core VSS pads, where each meets its net's wires
+# (make feed-points)
+sources.VDD = [["TopMetal2", 3571.0, 1568.0], ["TopMetal2", 908.0, 3571.0], ["TopMetal2", 2635.0, 3571.0], ["TopMetal2", 1250.0, 289.0], ["TopMetal2", 3190.0, 289.0], ["TopMetal2", 289.0, 1385.0]]
+sources.VSS = [["TopMetal2", 3551.0, 1750.655], ["TopMetal1", 1065.0, 3551.0], ["TopMetal1", 2792.0, 3551.0], ["TopMetal1", 1447.0, 309.0], ["TopMetal1", 3384.0, 309.0], ["TopMetal2", 309.0, 1750.655]]
 
 # Modes
 [[mode]]
