@@ -142,7 +142,7 @@ signoff:
 	exit $$status
 
 # The project's own checks of the routed chip, each with its bad inputs
-own-checks: check-scan check-routed check-routed-fails
+own-checks: check-scan check-routed check-routed-fails power power-report-fails feed-points-fails
 
 signoff-only:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) \
