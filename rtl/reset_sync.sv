@@ -20,7 +20,15 @@ module reset_sync (
     end
 
     // The pad drives the reset directly in scan and BIST, so that shifting
-    // through the synchronizer flops never resets the chain.
-    assign rst_out_n = test_mode ? rst_in_n : synced_n;
+    // through the synchronizer flops never resets the chain. The select is a
+    // kit multiplexer, because synthesis otherwise merges it with the
+    // synchronizer's clear and the pad reaches the registers' clears in
+    // functional mode too.
+    sg13g2_mux2_1 u_bypass (
+        .A0(synced_n),
+        .A1(rst_in_n),
+        .S (test_mode),
+        .X (rst_out_n)
+    );
 
 endmodule
