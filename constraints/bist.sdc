@@ -64,12 +64,11 @@ set_output_delay -clock core_clk -min 0.0 $gate_outputs
 set_max_delay $core_period -to [get_ports {bist_done bist_fail}]
 
 # Scan ports
-# With scan_en held low no register takes scan_in, and scan_out carries the
-# state of each chain's last flop, which nothing on the board reads in this
-# mode. The specification gives them no budget here, so, as for the BIST
-# status, we only bound their paths to one core period.
+# With scan_en held low no register takes scan_in, and each scan_out is held
+# low behind an AND gate with scan_en, so only scan_in has paths here. The
+# specification gives it no budget in this mode, so, as for the BIST status,
+# we only bound its paths to one core period.
 set_max_delay $core_period -from [get_ports {scan_in[*]}]
-set_max_delay $core_period -to [get_ports {scan_out[*]}]
 
 # Clock crossings
 # The Gray ring pointers, the flush handshake and the reset state cross

@@ -219,8 +219,24 @@ set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [center [[pad_core_pin "scan_in\[$chain\]" p2c] getInst]] x y
     set path {}
+    set segment_count [llength [lindex $segments $chain]]
     foreach segment [lindex $segments $chain] {
         set part [walk $flops [lindex $segment 1] $x $y]
+
+        # Where the clock changes, the segment's last flop feeds a lockup
+        # latch, which a synchronizer's first stage must not do either. Its
+        # last flop that is no first stage moves to its end.
+        if {[incr segment_count -1] > 0} {
+            for {set position [expr {[llength $part] - 1}]} {$position >= 0} {incr position -1} {
+                if {![lindex $flops [lindex $part $position] 4]} {
+                    break
+                }
+            }
+            if {$position < 0} {
+                utl::error FLW 939 "A segment of chain $chain holds only first stages of synchronizers"
+            }
+            set part [concat [lreplace $part $position $position] [list [lindex $part $position]]]
+        }
         lappend path {*}$part
         lassign [lrange [lindex $flops [lindex $part end]] 1 2] x y
     }
