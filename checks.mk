@@ -59,7 +59,7 @@ check-reset-x:
 # gate_enable holds its value between frames, so without its reset it stays
 # unknown until the first frame.
 check-reset-x-fails:
-	$(RESET_BENCH) --out $(CHECKS_DIR)/reset_x_unreset --drop-reset 'u_core.u_row_output.gate_enable_q$$_DFFE_PP0P_'
+	$(RESET_BENCH) --out $(CHECKS_DIR)/reset_x_unreset --drop-reset 'u_core.u_row_output.gate_enable_q$$_'
 	! $(RESET_RUN) --dir $(CHECKS_DIR)/reset_x_unreset -- $(SIM_COMMAND) reset_x_tb reset_x.f
 	grep -q '^gate_enable: [1-9][0-9]* samples unknown' $(CHECKS_DIR)/reset_x_unreset/report.txt
 	! $(MISSING_RUN) check-reset-x FLOW_RESULTS=$(CHECKS_DIR)/missing > $(CHECKS_DIR)/reset_x_missing.log 2>&1

@@ -19,7 +19,8 @@ CONTROLS = ["host_ready", "src_clk", "src_latch", "src_enable", "gate_start", "g
 
 
 def drop_reset(netlist_text, name):
-    pattern = re.compile(r"(^\s*\w+\s+\\?" + re.escape(name) + r"\s*\((?:[^;]*?))\.RESET_B\(([^()]*)\)",
+    # The name may stop short of the suffix that synthesis gives a register.
+    pattern = re.compile(r"(^\s*\w+\s+\\?" + re.escape(name) + r"\S*\s*\((?:[^;]*?))\.RESET_B\(([^()]*)\)",
                          re.DOTALL | re.MULTILINE)
     text, count = pattern.subn(r"\1.RESET_B(1'b1)", netlist_text, count=1)
     if count != 1:
