@@ -22,6 +22,7 @@ module panel_monitor (
   logic [7:0] cycle_bytes[64];
   bit in_burst = 0;
   longint burst_start = 0;
+  realtime burst_start_ns = 0.0;
   longint latch_cycle = -10;
   bit row_ready = 0;
   logic [7:0] row_bytes[64];
@@ -30,6 +31,7 @@ module panel_monitor (
   bit in_frame = 0;
   int row = 0;
   longint frame_start = 0;
+  realtime frame_start_ns = 0.0;
   longint last_step = 0;
   longint enable_until = -1;
   logic [1:0] levels[PIXELS];
@@ -88,6 +90,7 @@ module panel_monitor (
       in_frame = 1;
       row = 0;
       frame_start = cycle;
+      frame_start_ns = burst_start_ns;
       frames_started++;
       tracker.frame_started(cycle);
     end else if (!in_frame) begin
@@ -104,6 +107,8 @@ module panel_monitor (
     if (row == ROWS - 1) begin
       in_frame = 0;
       enable_until = cycle + ROW_CYCLES;
+      frame_begin_ns.push_back(frame_start_ns);
+      frame_end_ns.push_back($realtime);
       frames_done++;
       tracker.frame_done(frame_start, levels);
     end
@@ -145,6 +150,7 @@ module panel_monitor (
       if (!in_burst && src_clk === 1'b1) begin
         in_burst = 1;
         burst_start = cycle;
+        burst_start_ns = $realtime;
         if (row_ready)
           fail($sformatf("burst at cycle %0d before the previous row's gate_step", cycle));
       end

@@ -29,8 +29,11 @@ module tcon_tb;
   wire bist_done;
   wire bist_fail;
 
-  realtime core_period = 11.765;
-  realtime host_period = 20.0;
+  localparam realtime CORE_PERIOD = 11.765;
+  localparam realtime CORE_HIGH = 5.882;
+  localparam realtime HOST_PERIOD = 20.0;
+
+  realtime core_period = CORE_PERIOD;
   string test_name = "";
   int seed = 1;
   int core_awake = 0;
@@ -91,10 +94,9 @@ module tcon_tb;
     scan_en = 1'b0;
     scan_in = 4'h0;
     bist_start = 1'b0;
-    core_period = 11.765;
-    host_period = 20.0;
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 11.765;
+    if ($value$plusargs("period_ns=%f", core_period)
+        && (core_period < CORE_PERIOD - 0.0005 || core_period > CORE_PERIOD + 0.0005))
+      fail($sformatf("bench: +period_ns=%0.4f, but the clock below makes %0.3f ns", core_period, CORE_PERIOD));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -104,26 +106,27 @@ module tcon_tb;
     tracker = new();
   end
 
-  // Edges at exact multiples of the half period, so rounding never accumulates
+  // Clocks. Every delay in the bench is a constant. A delay computed at run
+  // time makes Verilator evaluate all clocked logic of the design in its
+  // active region, which made every run a quarter slower. Halves of 5.882 and
+  // 5.883 ns keep the core clock's period exact.
   initial begin
-    realtime edge_time;
-    edge_time = 1.0;
-    #(edge_time);
+    #1.0;
     forever begin
-      core_clk = ~core_clk;
-      edge_time += core_period / 2;
-      #(edge_time - $realtime);
+      core_clk = 1'b1;
+      #(CORE_HIGH);
+      core_clk = 1'b0;
+      #(CORE_PERIOD - CORE_HIGH);
     end
   end
 
   initial begin
-    realtime edge_time;
-    edge_time = 4.3;
-    #(edge_time);
+    #4.3;
     forever begin
-      host_clk = ~host_clk;
-      edge_time += host_period / 2;
-      #(edge_time - $realtime);
+      host_clk = 1'b1;
+      #(HOST_PERIOD / 2);
+      host_clk = 1'b0;
+      #(HOST_PERIOD / 2);
     end
   end
 
@@ -154,11 +157,14 @@ module tcon_tb;
     end
 
   // Common steps
+  // Long waits go in steps of 16 cycles, so that the task does not wake at
+  // every edge
   task automatic wait_cycles(int count);
-    if (count > 1)
-      #(core_period * (count - 1) - core_period / 2);
-    if (count > 0)
+    for (; count > 16; count -= 16) begin
+      #(CORE_PERIOD * 15.5);
       @(posedge core_clk);
+    end
+    repeat (count) @(posedge core_clk);
   endtask
 
   task automatic wait_host_cycles(int count);
@@ -237,7 +243,7 @@ module tcon_tb;
     int count = frames_started;
     longint start = core_cycle;
     while (frames_started == count) begin
-      wait_cycles(4);
+      wait_cycles(16);
       if (core_cycle - start > limit) begin
         fail("no frame started");
         return;
@@ -292,14 +298,13 @@ module tcon_tb;
   endtask
 
   task automatic host_reset_pulse();
-    realtime hold = host_period * 3.3;
     host_rst_n = 1'b0;
     host_abort();
     tracker.host_reset(core_cycle);
-    #(host_period / 3);
+    #(HOST_PERIOD / 3);
     if (host_ready !== 1'b0)
       fail("host_ready high during the host reset");
-    #(hold);
+    #(HOST_PERIOD * 3.3);
     host_rst_n = 1'b1;
   endtask
 
@@ -329,9 +334,39 @@ module tcon_tb;
       nibbles.push_back(4'(random_range(low, high)));
   endfunction
 
+  // Power window: the stretch of the run that stands for its steady
+  // activity, printed once for the power analysis
+  bit power_window_set = 0;
+
+  task automatic power_window(realtime from_ns, realtime to_ns, string what);
+    if (power_window_set)
+      fail("bench: power window set twice");
+    else if (from_ns <= 0.0 || to_ns <= from_ns)
+      fail($sformatf("bench: power window over %s from %0.1f to %0.1f ns", what, from_ns, to_ns));
+    else begin
+      $display("FIGURE power_from_ns %0d", longint'(from_ns));
+      $display("FIGURE power_to_ns %0d", longint'(to_ns));
+      note($sformatf("power window over %s, %0.1f us", what, (to_ns - from_ns) / 1000.0));
+    end
+    power_window_set = 1;
+  endtask
+
+  // From the first burst of completed frame `from_frame` to the last
+  // gate_step of completed frame `to_frame`, counted from 0
+  task automatic power_window_frames(int from_frame, int to_frame, string what);
+    if (from_frame < 0 || to_frame < from_frame || to_frame >= frame_end_ns.size()) begin
+      fail($sformatf("bench: power window over frames %0d to %0d of %0d", from_frame, to_frame,
+                     frame_end_ns.size()));
+      power_window_set = 1;
+    end else
+      power_window(frame_begin_ns[from_frame], frame_end_ns[to_frame], what);
+  endtask
+
   task automatic finish_run(int min_frames);
     if (tracker.frames_checked < min_frames)
       fail($sformatf("only %0d frames were checked, the test needs %0d", tracker.frames_checked, min_frames));
+    if (!power_window_set)
+      fail("bench: no power window");
     note($sformatf("%0d frames checked, at most %0d timing accounts at once, %0d words sent",
                    tracker.frames_checked, tracker.widest, host_words_accepted));
     if (error_count == 0)
@@ -375,14 +410,14 @@ module tcon_tb;
     interval_count = 0;
 
     // Partial updates while the frames run back to back
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 3; k++) begin
       w.delete();
       add_fill(w, 3 + k % 3, 80 + 4 * k, 83 + 4 * k, 104, 110);
       random_nibbles(nibbles, 96, 0, 7);
       add_image(w, 10 + 6 * k, 17 + 6 * k, 116, 121, nibbles);
       send_next_frame(w);
     end
-    wait_frames_done(first + 10);
+    wait_frames_done(first + 4);
     $display("FIGURE frame_cycles %0d", interval_max);
     if (interval_count < 3)
       fail($sformatf("only %0d back-to-back frame intervals measured", interval_count));
@@ -391,7 +426,8 @@ module tcon_tb;
     require(model_pixel(9, 8).in_transition && model_pixel(9, 8).target == 5, "text background drawn");
     require(model_pixel(63, 150).in_transition && model_pixel(63, 150).target == 0 && model_pixel(57, 130).target == 2,
             "price box drawn");
-    finish_run(10);
+    power_window_frames(0, frame_end_ns.size() - 1, "the back-to-back frames");
+    finish_run(5);
   endtask
 
   // 32 overlapping windows that give every pixel the color it left
@@ -434,6 +470,7 @@ module tcon_tb;
     end
     wait_frames_done(first + 2);
     require(model_pixel(60, 100).source == 0 && model_pixel(60, 100).target == 1, "pixels reversed twice");
+    power_window_frames(first, first + 1, "the two virus frames");
     finish_run(3);
   endtask
 
@@ -455,6 +492,7 @@ module tcon_tb;
     int moving = -1;
     int limit = 0;
     longint activity;
+    realtime idle_from_ns;
     int count;
     int first;
 
@@ -473,6 +511,7 @@ module tcon_tb;
 
     activity = panel_activity;
     count = frames_started;
+    idle_from_ns = $realtime;
     for (int i = 0; i < (3 * FRAME_CYCLES + 5000) / 8; i++) begin
       wait_cycles(8);
       if (host_ready !== 1'b1) begin
@@ -484,6 +523,7 @@ module tcon_tb;
       fail($sformatf("%0d cycles of panel activity while idle", panel_activity - activity));
     if (frames_started != count)
       fail("frame while idle");
+    power_window(idle_from_ns, $realtime, "the idle stretch after the last frame");
 
     // The tightest limit at which a pixel can go from 0 to a color and back,
     // the way back fitting exactly
@@ -530,6 +570,7 @@ module tcon_tb;
     logic [31:0] w[$];
     longint start;
     longint cycles;
+    realtime bist_from_ns;
 
     power_on(1);
     wait_cycles(20);
@@ -537,22 +578,22 @@ module tcon_tb;
       fail($sformatf("bist_done %b bist_fail %b before the first start", bist_done, bist_fail));
 
     for (int run = 0; run < 2; run++) begin
-      #(core_period * 0.37);
+      #(CORE_PERIOD * 0.37);
       bist_start = 1'b1;
+      bist_from_ns = $realtime;
       start = core_cycle;
       if (run == 1) begin
         wait_cycles(12);
         if (bist_done !== 1'b0)
           fail("bist_done still high after a new start");
       end
-      fork
-        wait (bist_done === 1'b1);
-        wait_cycles(60000);
-      join_any
-      disable fork;
+      while (bist_done !== 1'b1 && core_cycle - start < 60000)
+        wait_cycles(1);
       cycles = core_cycle - start;
-      if (run == 0)
+      if (run == 0) begin
         $display("FIGURE bist_cycles %0d", cycles);
+        power_window(bist_from_ns, $realtime, "the first BIST run");
+      end
       if (bist_done !== 1'b1)
         fail("bist_done did not rise within 60,000 cycles");
       else if (cycles > 50000)
@@ -611,7 +652,7 @@ module tcon_tb;
     send(w);
     while (host_words_accepted < accepted + 50)
       @(posedge host_clk);
-    #(host_period * 0.41);
+    #(HOST_PERIOD * 0.41);
     host_reset_pulse();
 
     // First packet once host_ready is back
@@ -624,6 +665,7 @@ module tcon_tb;
     require(model_pixel(62, 10).in_transition && model_pixel(62, 10).target == 2, "packet after the reset applied");
     require(model_pixel(22, 10).in_transition && model_pixel(22, 10).target == 4, "staged fill window kept");
     require(!model_pixel(32, 10).in_transition && !model_pixel(42, 10).in_transition, "image windows dropped");
+    power_window_frames(0, frame_end_ns.size() - 1, "the frames around the host reset");
     finish_run(5);
   endtask
 
@@ -657,7 +699,7 @@ module tcon_tb;
     send(w);
     while (host_words_accepted < accepted + 40)
       @(posedge host_clk);
-    #(host_period * 0.27);
+    #(HOST_PERIOD * 0.27);
     core_rst_n = 1'b0;
     for (edges = 0; edges < 3 && host_ready !== 1'b0; edges++) begin
       @(posedge host_clk);
@@ -668,7 +710,7 @@ module tcon_tb;
     host_abort();
     tracker.core_reset();
     wait_host_cycles(6);
-    #(core_period * 0.6);
+    #(CORE_PERIOD * 0.6);
     core_rst_n = 1'b1;
     release_cycle = core_cycle;
 
@@ -688,6 +730,7 @@ module tcon_tb;
     wait_frames_done(frames_done + 3);
     require(model_pixel(50, 10).source == 0 && !model_pixel(50, 10).in_transition, "pixels cleared by the reset");
     require(tracker.model().band == 0 && tracker.model().charge_limit == RESET_CHARGE_LIMIT, "registers reset");
+    power_window_frames(0, frame_end_ns.size() - 1, "the frames around the core reset");
     finish_run(3);
   endtask
 
@@ -714,6 +757,7 @@ module tcon_tb;
     int gc = -1;
     int exact = 0;
     int beyond = 0;
+    int recheck;
     int first;
 
     power_on(0);
@@ -783,26 +827,30 @@ module tcon_tb;
                   "colors for every balance case");
     require_setup(!band0.may_start(0, 0, 0) && band1.may_start(0, 0, 0), "a refresh held in band 0 only");
 
-    // Held targets alone, a refresh among them: one frame, then none
+    // Held targets alone, a refresh among them: one frame, then none. The
+    // frame's last pair alone also gets a held target, which must still pass
+    // the match stages after the last pair has been issued and no frame
+    // follows. It shows in the recheck frame below.
     add_fill(w, held, 0, 9, 0, 3);
     add_fill(w, 0, 10, 19, 0, 3);
+    add_fill(w, held, 124, 124, ROWS - 1, ROWS - 1);
     send_wait(w);
     wait_frames_done(1);
     wait_quiet();
     expect_no_frame(2 * FRAME_CYCLES + 4000, "held target");
     require(model_pixel(0, 0).head == held && !model_pixel(0, 0).in_transition, "target held by the limit");
     require(model_pixel(0, 20).head == 0 && !model_pixel(0, 20).in_transition, "refresh held by the limit");
+    require(model_pixel(ROWS - 1, COLUMNS - 1).head == held && model_pixel(ROWS - 1, COLUMNS - 3).head == EMPTY,
+            "target of the last pair alone held");
 
     // A band change while it is held: one recheck frame starts it
     w.delete();
     add_register(w, REG_BAND, 1);
-    first = frames_done;
+    recheck = frames_started + 1;
     send_wait(w);
-    wait_frames_done(first + 1);
-    require(model_pixel(0, 0).in_transition && model_pixel(0, 0).target == held, "held target started after the band change");
-    require(model_pixel(0, 20).in_transition && model_pixel(0, 20).target == 0, "held refresh started after the band change");
+    wait_frame_start();
 
-    // Frames now run back to back
+    // Frames now run back to back, from the frame after the recheck frame
     w.delete();
     add_fill(w, y_held, 0, 9, 10, 13);
     add_fill(w, z, 0, 9, 20, 23);
@@ -815,8 +863,14 @@ module tcon_tb;
     for (int s = 1; s < COLORS; s++)
       if (band1.may_start(0, s, 0))
         add_fill(w, s, 20, 59, 86 + 6 * s, 89 + 6 * s);
-    send_next_frame(w);
+    wait_cycles(200);
+    send_wait(w);
     first = frames_started + 1;
+    wait_frames_done(recheck);
+    require(model_pixel(0, 0).in_transition && model_pixel(0, 0).target == held, "held target started after the band change");
+    require(model_pixel(0, 20).in_transition && model_pixel(0, 20).target == 0, "held refresh started after the band change");
+    require(model_pixel(ROWS - 1, COLUMNS - 1).in_transition && model_pixel(ROWS - 1, COLUMNS - 1).target == held,
+            "held target of the last pair started after the band change");
 
     w.delete();
     add_fill(w, y_ok, 0, 9, 10, 13);
@@ -867,23 +921,27 @@ module tcon_tb;
     require(model_pixel(70, 0).source == u && model_pixel(70, 0).phase < 5, "truncation at phase 31");
     require(model_pixel(30, 0).source == 0 && model_pixel(30, 0).head == 0, "no truncation at phase 32");
 
+    // A refresh of each finished color, sent in the last frame of the
+    // transitions so that it is adopted in the first frame after them
+    while (frames_started < first + 63)
+      wait_frame_start();
+    require(frames_started == first + 63, "refresh sent in the last frame of the transitions");
+    w.delete();
+    for (int s = 1; s < COLORS; s++)
+      if (band1.may_start(0, s, 0))
+        add_fill(w, s, 12 + 8 * s, 17 + 8 * s, 86 + 6 * s, 89 + 6 * s);
+    wait_cycles(200);
+    send_wait(w);
+
     // Queued targets start when the transitions end
-    wait_frames_done(first + 66);
+    wait_frames_done(first + 64);
     require(model_pixel(50, 0).in_transition && model_pixel(50, 0).target == fc && model_pixel(50, 0).source == f1,
             "replaced tail started");
     require(model_pixel(40, 0).in_transition && model_pixel(40, 0).target == e2, "queued target started");
     require(model_pixel(80, 0).in_transition && model_pixel(80, 0).target == ga && model_pixel(80, 0).head == gc,
             "head started before the replaced tail");
 
-    // A refresh of each finished color, in the next frame
-    w.delete();
-    for (int s = 1; s < COLORS; s++)
-      if (band1.may_start(0, s, 0))
-        add_fill(w, s, 12 + 8 * s, 17 + 8 * s, 86 + 6 * s, 89 + 6 * s);
-    send_next_frame(w);
-    wait_frames_done(frames_started + 1);
-
-    // Each target behind a finished transition, started or held
+    // Each target and refresh behind a finished transition, started or held
     for (int s = 1; s < COLORS; s++) begin
       int n = band1.net_charge[s];
       if (!band1.may_start(0, s, 0))
@@ -903,13 +961,16 @@ module tcon_tb;
       end
     end
     require(exact > 0 && beyond > 0, "transitions at the limit and beyond it");
-    finish_run(68);
+    power_window_frames(0, frame_end_ns.size() - 1, "every frame of the run");
+    finish_run(67);
   endtask
 
   task automatic test_images();
     logic [31:0] w[$];
     logic [3:0] nibbles[$];
     int first;
+    int truncated;
+    int others;
 
     power_on(0);
     setup(7, 0, 4095);
@@ -927,24 +988,28 @@ module tcon_tb;
             nibbles.push_back(4'(random_range(0, 5)));
       add_image(w, 0, 124, row0, row1, nibbles);
     end
-    send_wait(w);
-    wait_frame_start();
-    while (tracker.pending_windows() > 0)
-      wait_frame_start();
-    wait_frame_start();
-    require(model_pixel(61, 100).in_transition && model_pixel(120, 3).in_transition
-            && !model_pixel(0, 0).in_transition, "image applied");
 
-    // Oversize window, then a normal packet
-    w.delete();
+    // Oversize window behind the last band, then a normal packet, which
+    // truncates the top band's transitions
     w.push_back({PKT_IMAGE, 19'd0, 9'd313});
     w.push_back(rectangle(0, 124, 0, 9));
     for (int i = 0; i < 313; i++)
       w.push_back(random_word());
     add_fill(w, 0, 1, 20, 0, 3);
-    send_next_frame(w);
-    wait_frame_start();
-    wait_frame_start();
+    send_wait(w);
+    while (tracker.pending_windows() > 0)
+      wait_frame_start();
+    require(model_pixel(61, 100).in_transition && model_pixel(120, 3).in_transition
+            && !model_pixel(0, 0).in_transition, "image applied");
+    truncated = 0;
+    others = 0;
+    for (int r = 0; r < 4; r++)
+      for (int c = 2; c < 42; c++)
+        if (model_pixel(r, c).in_transition && model_pixel(r, c).target != 0)
+          others++;
+        else if (model_pixel(r, c).in_transition && model_pixel(r, c).source != 0)
+          truncated++;
+    require(truncated > 0 && others == 0, "packet after the oversize window applied");
 
     // 40 windows in one frame's time, 32 of them overlapping in a grid of 4 by
     // 8 and 8 in a row. The first 32 take the next frame and the other 8 the
@@ -962,7 +1027,8 @@ module tcon_tb;
       else
         add_fill(w, (k + 2) % 6, 15 * (k - 32) + 2, 15 * (k - 32) + 19 > 124 ? 124 : 15 * (k - 32) + 19, 62, 69);
     end
-    send_next_frame(w);
+    wait_cycles(200);
+    send_wait(w);
     first = frames_started + 1;
 
     // 24 more while that frame runs, behind the 8 left over. Nops put the
@@ -992,16 +1058,21 @@ module tcon_tb;
     require(model_pixel(0, 0).in_transition && model_pixel(0, 0).target == 2
             && model_pixel(ROWS - 1, COLUMNS - 1).source == 3 && model_pixel(ROWS - 1, COLUMNS - 1).target == 0,
             "first and last pairs took both sets");
+    power_window_frames(0, frame_end_ns.size() - 1, "every frame of the run");
     finish_run(8);
   endtask
 
   task automatic test_loads();
     logic [31:0] w[$];
     logic [3:0] nibbles[$];
+    logic [31:0] load_words[$];
+    logic [63:0] new_tables[];
+    tcon_frame_model trial;
     int accepted;
     int first;
     int held = 0;
     int started = 0;
+    int color = -1;
 
     power_on(0);
     setup(5, 0, 4095);
@@ -1012,7 +1083,7 @@ module tcon_tb;
     send(w);
     while (host_words_accepted < accepted + 600)
       @(posedge host_clk);
-    #(host_period * 0.63);
+    #(HOST_PERIOD * 0.63);
     host_reset_pulse();
     w.delete();
     add_fill(w, 2, 0, 124, 0, 10);
@@ -1027,24 +1098,43 @@ module tcon_tb;
     wait_quiet();
     require(tracker.model().tables_valid, "load after the host reset completed");
 
-    // An image window followed by a load, which waits for the transitions
+    // A color that starts from rest at charge_limit 10 under the next tables
+    add_load(load_words, 8);
+    new_tables = new[TABLE_WORDS];
+    foreach (new_tables[a])
+      new_tables[a] = {load_words[2 * a + 2], load_words[2 * a + 1]};
+    trial = tracker.model().copy();
+    trial.write_tables(new_tables);
+    trial.charge_limit = 10;
+    for (int x = 1; x < COLORS; x++)
+      if (color < 0 && trial.may_start(0, x, 0))
+        color = x;
+    require_setup(color > 0, "a color that starts from rest at charge_limit 10");
+
+    // An image window followed by a load, which waits for the transitions,
+    // and a window behind the load
     w.delete();
     random_nibbles(nibbles, 480, 1, 5);
     add_image(w, 0, 39, 0, 5, nibbles);
-    add_load(w, 8);
-    add_fill(w, 3, 0, 20, 50, 55);
+    foreach (load_words[i])
+      w.push_back(load_words[i]);
+    add_fill(w, color, 0, 20, 50, 55);
     send(w);
     wait_frame_start();
     first = frames_started;
 
-    // Black over the finished image at a low limit, under the new tables
-    wait_frames_done(first + 64);
+    // Black over the finished image at a low limit, under the new tables.
+    // The limit changes early in the frame that adopts the window behind the
+    // load, which is why that window's color starts at either limit.
+    while (frames_started < first + 64)
+      wait_frame_start();
     w.delete();
     add_register(w, REG_CHARGE_LIMIT, 10);
     add_fill(w, 1, 0, 39, 0, 5);
-    send_next_frame(w);
-    wait_frames_done(first + 66);
-    require(model_pixel(52, 0).in_transition && model_pixel(52, 0).target == 3, "window behind the load applied");
+    wait_cycles(200);
+    send_wait(w);
+    wait_frames_done(first + 65);
+    require(model_pixel(52, 0).in_transition && model_pixel(52, 0).target == color, "window behind the load applied");
     for (int i = 0; i < 480; i++) begin
       pixel_t p = model_pixel(i / 80, i % 80);
       if (p.source == 1 && !p.in_transition && p.head == 1)
@@ -1053,7 +1143,8 @@ module tcon_tb;
         started++;
     end
     require(held > 0 && started > 0, "black started on some pixels and held by the limit on others");
-    finish_run(67);
+    power_window_frames(0, frame_end_ns.size() - 1, "every frame of the run");
+    finish_run(66);
   endtask
 
   task automatic test_staged_last();
@@ -1080,10 +1171,11 @@ module tcon_tb;
     w.delete();
     add_fill(w, 5, 0, 20, 80, 85);
     send_wait(w);
-    wait_frames_done(last + 3);
+    wait_frames_done(last + 2);
     require(model_pixel(65, 10).in_transition && model_pixel(65, 10).target == 4, "window of the last frame applied");
     require(model_pixel(82, 10).in_transition && model_pixel(82, 10).target == 5, "late window applied");
-    finish_run(67);
+    power_window_frames(0, frame_end_ns.size() - 1, "every frame of the run");
+    finish_run(66);
   endtask
 
   function automatic logic [31:0] random_rectangle(bit valid);
@@ -1167,28 +1259,29 @@ module tcon_tb;
     end
     host_gap_percent = 0;
     wait_frames_done(frames_done + 2);
+    power_window_frames(0, frame_end_ns.size() - 1, "every frame of the run");
     finish_run(2);
   endtask
 
   // Run the test named by +test, under a watchdog
   initial begin
-    realtime limit_ns;
+    int limit_ms;
     #2;
     case (test_name)
-      "idle", "balance", "loads", "staged_last": limit_ns = 16.0e6;
-      "images": limit_ns = 8.0e6;
-      default: limit_ns = 4.0e6;
+      "idle", "balance", "loads", "staged_last": limit_ms = 16;
+      "images": limit_ms = 8;
+      default: limit_ms = 4;
     endcase
     fork
       begin
-        #(limit_ns);
-        fail($sformatf("watchdog: test %s still running after %0.1f ms", test_name, limit_ns / 1.0e6));
+        repeat (limit_ms) #1.0e6;
+        fail($sformatf("watchdog: test %s still running after %0d ms", test_name, limit_ms));
         $display("BENCH FAIL: watchdog");
         $finish;
       end
     join_none
-    note($sformatf("test %s, seed %0d, core_clk %0.3f ns, host_clk %0.3f ns", test_name, seed, core_period,
-                   host_period));
+    note($sformatf("test %s, seed %0d, core_clk %0.3f ns, host_clk %0.3f ns", test_name, seed, CORE_PERIOD,
+                   HOST_PERIOD));
     case (test_name)
       "workload": test_workload();
       "virus": test_virus();

@@ -28,6 +28,10 @@ package tcon_tb_pkg;
   int frames_done = 0;
   longint panel_activity = 0;
 
+  // First burst and last gate_step of every completed frame, in ns
+  realtime frame_begin_ns[$];
+  realtime frame_end_ns[$];
+
   // Host link traffic waiting to be sent
   logic [7:0] host_bytes[$];
   int host_gap_percent = 0;
@@ -174,13 +178,15 @@ package tcon_tb_pkg;
     longint reason_cycle = 0;
     int frame_period = RESET_FRAME_PERIOD;
 
-    function new();
-      model = new();
+    // A copy takes the model's own copy, so it builds no model of its own
+    function new(bit fresh = 1);
+      if (fresh)
+        model = new();
       frame_period = RESET_FRAME_PERIOD;
     endfunction
 
     function tcon_hypothesis copy();
-      tcon_hypothesis h = new();
+      tcon_hypothesis h = new(0);
       h.model = model.copy();
       h.pending = pending;
       h.next_event = next_event;
@@ -506,7 +512,9 @@ package tcon_tb_pkg;
 
       foreach (hypotheses[i]) begin
         tcon_candidate list[$];
-        enumerate(hypotheses[i].copy(), cycle - LATENCY_MAX, cycle - LATENCY_MIN, list);
+        // The hypotheses are replaced by the survivors below, so enumerate
+        // may take in events on them directly
+        enumerate(hypotheses[i], cycle - LATENCY_MAX, cycle - LATENCY_MIN, list);
         foreach (list[j]) begin
           tcon_candidate c = list[j];
           int count;
