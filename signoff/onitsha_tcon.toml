@@ -13,6 +13,9 @@ gds = "$build/final/onitsha_tcon.gds"
 # Power and IR under the power-virus run
 [power]
 workload = "$power_run"
+# Each run prints the stretch of its steady activity
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 # The six core VDD and six core VSS pads, where each meets its net's wires
 # (make feed-points)
 sources.VDD = [["TopMetal2", 3571.0, 1568.0], ["TopMetal2", 908.0, 3571.0], ["TopMetal2", 2635.0, 3571.0], ["TopMetal2", 1250.0, 289.0], ["TopMetal2", 3190.0, 289.0], ["TopMetal2", 289.0, 1385.0]]
