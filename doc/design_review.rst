@@ -40,7 +40,7 @@ The two assertions named below are checked in every run.
      - ``images``: a full image sent as bands at full host rate with every
        pixel's target checked, and an oversize window followed by a normal
        packet.
-     - open
+     - closed, the named runs pass
    * - DR-2
      - With a single window set, frame n needs its 32 windows until its last
        pair while the match of the back-to-back frame n+1 has already begun,
@@ -54,7 +54,7 @@ The two assertions named below are checked in every run.
        with the pair.
      - ``virus``: 32 new windows in each of two back-to-back frames.
        ``workload``: ``frame_cycles`` at most 15,250.
-     - open
+     - closed, the named runs pass
    * - DR-3
      - An idle pixel just under the charge limit gets a target whose
        waveform would break the DC-balance limit. Its charge cannot change
@@ -67,7 +67,7 @@ The two assertions named below are checked in every run.
      - ``balance``: a held target alone stops frames after one frame, and a
        held target followed by one that can start lets the second start in
        the next frame.
-     - open
+     - closed, the named runs pass
    * - DR-4
      - A waveform load is 1,024 ring words, twice the ring. Behind an image
        window its words cannot be freed in order, so the host stalls and the
@@ -83,7 +83,7 @@ The two assertions named below are checked in every run.
      - ``loads``: an image window followed by a load, a load sent during a
        transition, and a reset in mid-load. Assertion "no table read while
        written" in the waveform table.
-     - open
+     - closed, the named runs pass
    * - DR-5
      - A host reset in mid-traffic takes the Gray write pointer from
        0111110001 to 0 in one step, six bits at once in front of the core's
@@ -98,7 +98,7 @@ The two assertions named below are checked in every run.
      - ``host_reset``, ``core_reset``: each reset alone at random phases in
        mid-traffic, and a packet sent in the first host cycle after
        ``host_ready`` rises.
-     - open
+     - closed, the named runs pass
    * - DR-6
      - By the typical Liberty, a BIST step with four banks, both tables and
        the ring draws about 63 mW of macro power and four banks alone about
@@ -110,7 +110,7 @@ The two assertions named below are checked in every run.
        other four, then both tables and the ring), 46,080 cycles of March C-.
      - Power runs: the power of every bench run, with the virus highest, and
        IR analysed once on the ``bist`` run's activity.
-     - open
+     - open, the BIST run draws more power than the virus run
    * - DR-7
      - The gate-control outputs leave about 1.5 ns from the clock pad to
        their registers. With ``core_clk`` in the middle of the west side and
@@ -125,7 +125,7 @@ The two assertions named below are checked in every run.
        floorplan, with the north output registers on the early branch. It
        must show non-negative slack on every ``gate_*`` and ``src_*`` output
        and report the branch latency.
-     - open
+     - closed, sign-off times every north output with positive slack
    * - DR-8
      - The bank rule required only L mod 8 to differ from 0. Because 15,250
        mod 8 is 2, with L = 2 the write of pair 15,248 (bank 0) meets the
@@ -136,7 +136,7 @@ The two assertions named below are checked in every run.
      - Assertion "no bank read and written in one cycle" in the state banks,
        over back-to-back frames (``workload``, ``virus``) and after the
        clearing pass (``core_reset``).
-     - open
+     - closed, the named runs pass
    * - DR-9
      - Every output carries the 5 pF board load, above the output pads'
        Liberty max_capacitance at the slow corner (2.1 pF for 16 mA, 2.6 pF
@@ -147,7 +147,7 @@ The two assertions named below are checked in every run.
        the slew limit is set with the pad nets in mind.
      - Sign-off's electrical check at the slow and fast corners, with the
        pads' outside pins listed as macro pins.
-     - open
+     - closed, sign-off's electrical check passes
    * - DR-10
      - A target held by the DC-balance limit blocked every later table load
        and band change, because loads waited until no pixel had a queued
@@ -158,7 +158,7 @@ The two assertions named below are checked in every run.
        runs if any pixel has a queued target, so that held targets are
        checked against the new waveforms.
      - ``balance``: a band change while a target is held.
-     - open
+     - closed, the named runs pass
    * - DR-11
      - A window staged during the last frame of a transition was moved to
        the active set at the end of that frame. No further frame was due, so
@@ -169,7 +169,7 @@ The two assertions named below are checked in every run.
        pair 0 of a frame, and the active set is retired at the end of that
        frame.
      - ``staged_last``
-     - open
+     - closed, the named runs pass
    * - DR-12
      - Clearing the ring in both domains from either reset pad, the first fix
        for DR-5, changed registers that the running domain samples. Its empty
@@ -182,19 +182,19 @@ The two assertions named below are checked in every run.
        through synchronizers. Only a power-on reset (both pads low) clears
        the pointers.
      - ``host_reset``, ``core_reset``
-     - open
+     - closed, the named runs pass and sign-off finds every crossing synchronized
    * - DR-13
      - The lanes had no source for a transition's peak and net charge, which
        the DC-balance check needs before the first frame of the transition.
        Reading all 64 levels for each pixel would break the rate of one pair
        per cycle.
      - serious
-     - ``charge_table`` holds the largest and smallest partial sums and the
-       net sum of each transition of the current band. It is filled by
+     - ``charge_table`` holds the largest and smallest partial sums of each
+       transition of the current band (the net sum is read by no rule). It is filled by
        scanning the band's 72 table words after each load or band change,
        while frames are stopped.
      - ``balance``
-     - open
+     - closed, the named runs pass
    * - DR-14
      - A window sent while the waveform tables were invalid (after a reset in
        mid-load) was staged but could never become active, and the next load
@@ -203,7 +203,7 @@ The two assertions named below are checked in every run.
      - While the tables are invalid, window descriptors are dropped and
        their target words skipped.
      - ``loads``
-     - open
+     - closed, the named runs pass
    * - DR-15
      - With 63-byte rows and a row period of 125 cycles, alternate rows began
        on opposite edges of ``src_clk``, so every second row was misplaced.
@@ -213,4 +213,4 @@ The two assertions named below are checked in every run.
        bursts are padded to 64 bytes.
      - The panel monitor of every bench run checks the first edge of each
        burst.
-     - open
+     - closed, the named runs pass

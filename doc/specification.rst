@@ -88,7 +88,7 @@ Units
      - target merge, queue, truncation, DC-balance check, charge update
    * - ``charge_table``
      - core
-     - peak and net charge of the band's 36 transitions, for both lanes
+     - largest and smallest partial charge sums of the band's 36 transitions, for both lanes
    * - ``waveform_table`` x2
      - core
      - one 512x64 single-port table per lane, loaded together
