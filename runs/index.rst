@@ -80,3 +80,30 @@ unless the record says sign-off.
      - n/a
      - n/a
      - 26,277 cells at 32 windows
+   * - :doc:`008_extraction_and_timing_eco`
+     - 9391303
+     - sealed, filled GDS, sign-off timing
+     - +0.829 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0 router markers
+     - 3,860 um die
+   * - :doc:`009_crossings_and_freeze`
+     - 084bc72
+     - sealed, filled GDS, sign-off without DRC and LVS
+     - +0.905
+     - 0
+     - +0.085
+     - 0
+     - 0 router markers, decks not finished
+     - 737,334 um2, 52.0%
+   * - :doc:`010_power_and_ir`
+     - d687d58
+     - power and IR of every bench run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

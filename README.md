@@ -11,37 +11,58 @@ clocked at 85 MHz.
 ![Routed chip: eight state banks in two paired columns, the waveform tables
 and lanes in the center column, the target ring above the south pads](doc/layout.png)
 
-The routed, sealed and filled chip of commit 9ce1916 (run 006), 3.82 mm
+The routed, sealed and filled chip of commit 084bc72 (run 009), 3,860 um
 square.
 
-**Status: not signed off.** The chip has been routed, sealed and filled, but
-the full sign-off has not passed; what is open is listed below. The RTL is
-not frozen yet.
+**Status: not signed off.** The RTL is frozen (see below). The whole
+sign-off of the routed, sealed and filled chip passes every check that has
+finished (timing in every mode and corner, crossings, equivalence, netlist
+simulation, power and IR among them), but DRC and LVS have not finished, the
+density fill is known to break the kit's fill rules, and two power targets
+are missed. Open items stand in `signoff/pending`.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit be53ce4 (the last RTL change, the reset
+synchronizer's test-mode multiplexer). From here an RTL change needs a reason
+from a report, a review finding or a failing test. The die outline is frozen
+with it at a 3,860 x 3,860 um square. The routed chip's standard cells take
+0.733 mm2 (scan flops, clock trees, repair buffers, ties and diodes, without
+fillers) and the macros 4.384 mm2, so 52% utilization needs a 9.840 mm2 core,
+a square of 3,137 um. The pad ring (70 um seal-ring offset, 70 um bond pad,
+180 um I/O cell) and the 40 um core ring space take 360 um on each side, which
+gives 3,857 um, rounded up to 3,860 um. The core is 3,139.68 x 3,137.40 um at
+(360.00, 359.10) um, and the routed chip fills 52.0% of it.
 
 ## Targets and results
 
 Figures come from the commit and run named in each row. The runs are in
-[runs/](runs/index.rst).
+[runs/](runs/index.rst). "Sign-off" is the whole run of `signoff` on the
+routed chip of commit 084bc72 with the bench of commit d687d58; "CI" is
+`make ci` at commit e2aa139.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 76ec938, CI sign-off bench |
-| Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087 (RTL) | 76ec938, CI sign-off bench |
-| Bench runs | 12 runs, under 40 s together | 12 runs, 16 checks pass, 47 s | 76ec938, CI sign-off bench |
-| Coverage, lines and branches | at least 90% each | 99.6%, 99.0% | 76ec938, CI sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | 76ec938, CI sign-off mutants |
-| Standard cells at synthesis | about 30,000 (at most 60,000) | 26,277 with 32 windows | 3bc3ade, run 007 |
-| Placed utilization with macros | 52% planned | 52.8% (53.7% with scan flops) | 76ec938, run 004 |
-| Placed setup, slow corner, ideal clocks | WNS no worse than about -0.6 ns | +0.647 ns | 76ec938, run 004 |
-| Placed netlist equal to the RTL | proved | equivalent | 76ec938, run 004 |
-| Early sign-off on the placed chip | pass | pass | 76ec938, run 005 |
-| Routed setup, slow corner | closed | -0.314 ns (north outputs) | 9ce1916, run 006 |
-| Routed hold, fast corner | closed | -0.005 ns | 9ce1916, run 006 |
-| core_clk insertion delay from the pad | at most 3.5 ns | 3.195 to 3.468 ns | 9ce1916, run 006 |
-| Router violations, antennas | none | 0, 0 | 9ce1916, run 006 |
-| Static IR at 1.25 times the virus power | at most 2% (24 mV) per rail | not measured yet | |
-| Idle standard-cell power against the workload's | at most 15% | not measured yet | |
-| DRC and LVS of the GDS | clean | not run yet | |
+| Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | d687d58, sign-off bench |
+| Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087, also on both netlists | d687d58, sign-off bench and gatesim |
+| Bench runs | 12 runs, under 40 s together | 12 runs, 29.3 s | e2aa139, CI |
+| Coverage, lines and branches | at least 90% each | 99.6%, 99.0% | e2aa139, CI |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | e2aa139, CI |
+| Standard cells at synthesis | about 30,000 (at most 60,000) | 26,283 with 32 windows | be53ce4, runs 007 and 009 |
+| Utilization of the core | 52% planned | 52.0% routed | 084bc72, run 009 |
+| Netlists equal to the RTL | proved | placed netlist (CI) and routed netlist (sign-off) equivalent | e2aa139, 084bc72 |
+| Setup and hold, func, shift and bist, slow, typical and fast | closed | closed, 54 of 54 items; flow view +0.905 ns setup, +0.085 ns hold | 084bc72, sign-off |
+| Slew, capacitance, fanout | within limits | pass, 28 of 28 | 084bc72, sign-off |
+| Clock-domain crossings | every crossing synchronized | pass, 8 of 8 | 084bc72, sign-off |
+| core_clk insertion delay from the pad | at most 3.5 ns | 3.138 ns | 084bc72, run 009 |
+| Scan shift through every chain, routed netlist | every bit | 7,764 of 7,764 | 084bc72, run 009 |
+| Control outputs after reset from all-X | none unknown | 0 of 288,000 samples | 084bc72, run 009 |
+| Static IR at 1.25 times the virus power | at most 2% (24 mV) per rail | 2.74 mV VDD, 2.39 mV VSS | d687d58, run 010 |
+| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 3.35 mV VDD, 2.82 mV VSS | d687d58, run 010 |
+| Virus run the highest in power | highest | missed: BIST 68.5 mW, virus 49.3 mW | d687d58, run 010 |
+| Idle standard-cell power against the workload's | at most 15% | missed: 15.1% | d687d58, run 010 |
+| Routing, antennas, grid, macros, placement | clean | pass | 084bc72, sign-off |
+| DRC and LVS of the GDS | clean | not finished; fill rules broken | runs 006 to 009 |
 
 ## Building and testing
 
@@ -54,7 +75,7 @@ checks on the RTL; synthesis, floorplan and placement with the floorplan and
 scan checks and a check that each of them fails on a bad input; the
 placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
-the early sign-off of the placed DEF. It takes about 16 minutes.
+the early sign-off of the placed DEF. It took 14 minutes at commit e2aa139.
 
 Other targets:
 
@@ -63,7 +84,8 @@ Other targets:
 | `make synth`, `place`, `cts`, `route`, `final` | the flow up to each stage |
 | `make gds` | the merged GDS with seal ring and density fill, and its picture |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist and SDC by mode |
-| `make signoff` | a clean rebuild and the full sign-off |
+| `make signoff` | a clean rebuild, the full sign-off and the own checks |
+| `make own-checks` | scan, reset, utilization, insertion delay, power and IR checks of the routed chip |
 | `make check-scan` | the scan chains of the routed chip |
 
 Results go to `build/`. The project needs the sign-off command `signoff`, the
@@ -89,25 +111,32 @@ versions and the step that each runs.
 ## Closed
 
 - Specification, interface, integration notes and the design review table
-  (DR-1 to DR-15), with a test or run named for each finding.
-- Reference model and full RTL at full size, 11 SRAMs behind wrappers, clock
-  gates and synchronizers behind wrappers, 61 pads.
-- Self-checking chip testbench, 12 runs, passing with both figures printed.
-- Constraints by mode, the flow through placement on the designed floorplan,
-  scan chains stitched by location, and CI as above.
-- A first routed, sealed and filled GDS with no router or antenna violation.
+  (DR-1 to DR-15), each finding with the test or run that covers it.
+- Reference model, full RTL at full size, 11 SRAMs, clock gates and
+  synchronizers behind wrappers, 61 pads; RTL frozen with the outline.
+- Self-checking chip testbench, 12 runs in 29 s, with both figures and the
+  power windows printed.
+- Constraints by mode, flow to a sealed, filled GDS with scan chains, clock
+  trees with the early branch of the north outputs, a timing ECO after
+  routing, and CI as above.
+- Timing, electrical, crossings, equivalence, netlist simulation, power and
+  IR pass in the sign-off run.
+- Own checks of the routed chip: scan shift, reset from all-X, utilization,
+  insertion delay, power of every run and IR at 1.25 times the power, each
+  seen to fail on bad inputs (`make own-checks`).
 
 ## Open
 
-- Setup at the slow corner on the north outputs (-0.314 ns): the early clock
-  branch comes out 0.3 ns longer once extracted.
-- Hold at the fast corner (-0.005 ns).
-- Full sign-off in every mode, DRC, LVS, power and IR: not run yet.
-- The project's own checks on the routed chip: scan shift simulation,
-  four-state reset simulation, power of every bench run, idle power ratio, IR
-  at 1.25 times the virus power, insertion delay and utilization.
-- The bench took 47 s for its 12 runs, over the 40 s target.
-- Surviving mutants (8), listed in the CI sign-off report.
-- Window count: 40 windows would now come nearer the 30,000-cell estimate
-  (run 007); 32 is kept for now.
-- RTL freeze and the die outline.
+- DRC: the density fill (`flow/chip_fill.py`) is off the 5 nm grid and breaks
+  the fill spacing and size rules, and a few hundred pad-rule markers remain.
+- LVS and the recorded sign-off figures (`runs/signoff.csv`): the whole run
+  had not finished its DRC and LVS at this landing.
+- The BIST run draws more power than the virus run (run 010).
+- Idle standard-cell power is 15.1% of the workload's (run 010).
+- Seven surviving mutants that no bench written from the specification can
+  catch (power-only enables, the ring clear, a synchronizer's reset): listed
+  in the CI report.
+- Window count: 40 windows would come nearer the 30,000-cell estimate (run
+  007); 32 was kept, as the product's function list gives it.
+- The hand-off views (`make handoff`) have not been built since their
+  extraction was changed.
