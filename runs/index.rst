@@ -107,3 +107,12 @@ unless the record says sign-off.
      - n/a
      - n/a
      - n/a
+   * - :doc:`011_density_fill`
+     - f281faa
+     - refilled GDS, sign-off DRC
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17 (NW.b)
+     - n/a

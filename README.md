@@ -17,9 +17,8 @@ square.
 **Status: not signed off.** The RTL is frozen (see below). The whole
 sign-off of the routed, sealed and filled chip passes every check that has
 finished (timing in every mode and corner, crossings, equivalence, netlist
-simulation, power and IR among them), but DRC and LVS have not finished, the
-density fill is known to break the kit's fill rules, and two power targets
-are missed. Open items stand in `signoff/pending`.
+simulation, power and IR among them), but LVS has not finished, DRC leaves 17
+NWell-notch markers in the cell rows, and two power targets are missed. Open items stand in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -62,7 +61,8 @@ routed chip of commit 084bc72 with the bench of commit d687d58; "CI" is
 | Virus run the highest in power | highest | missed: BIST 68.5 mW, virus 49.3 mW | d687d58, run 010 |
 | Idle standard-cell power against the workload's | at most 15% | missed: 15.1% | d687d58, run 010 |
 | Routing, antennas, grid, macros, placement | clean | pass | 084bc72, sign-off |
-| DRC and LVS of the GDS | clean | not finished; fill rules broken | runs 006 to 009 |
+| DRC of the GDS | clean | 17 NW.b markers in the cell rows; fill and density clean | f281faa fill on the 084bc72 layout, run 011 |
+| LVS of the GDS | clean | not finished | |
 
 ## Building and testing
 
@@ -127,8 +127,8 @@ versions and the step that each runs.
 
 ## Open
 
-- DRC: the density fill (`flow/chip_fill.py`) is off the 5 nm grid and breaks
-  the fill spacing and size rules, and a few hundred pad-rule markers remain.
+- DRC: 17 NW.b markers (NWell notches between standard cells) from placement
+  remain; the redone density fill passes every fill and density rule (run 011).
 - LVS and the recorded sign-off figures (`runs/signoff.csv`): the whole run
   had not finished its DRC and LVS at this landing.
 - The BIST run draws more power than the virus run (run 010).
