@@ -454,6 +454,13 @@ core is in reset, so every register behind them takes its reset value. Every gat
 takes ``test_mode``, so BIST sees free-running registers, and the gates' test
 enable is ``scan_en``.
 
+The memory BIST controller has a gate of its own, opened by ``test_mode``
+and for six cycles after it falls: in the functional mode the controller has
+nothing to do and would only clock its idle registers, and the six cycles let
+a run that is left in the middle drop its memory enables and empty its compare
+pipeline. Its start-edge register and the history of ``test_mode`` stay on the
+free clock.
+
 Floorplan
 ---------
 

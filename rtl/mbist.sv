@@ -10,6 +10,7 @@ module mbist (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         test_mode,
+    input  logic         scan_en,
     input  logic         bist_start_sync,
     output logic         bist_done,
     output logic         bist_fail,
@@ -68,6 +69,38 @@ module mbist (
         end
     end
 
+    // Clock
+    // The controller works only in the test modes, so its clock is gated off
+    // in the functional mode, where it would only hold its idle state. The
+    // gate stays open for FLUSH_CYCLES cycles after test_mode falls, so that
+    // a run left in the middle drops its memory enables and empties its
+    // compare pipeline (check, mismatch and result registers) as before.
+    // The start edge and this history run on the free clock, so a start
+    // request is judged as an edge whatever the gate does.
+    // Open during reset, like every gate of the core.
+    localparam int FLUSH_CYCLES = 6;
+
+    logic [FLUSH_CYCLES-1:0] test_mode_history;
+    logic                    gate_enable;
+    logic                    bist_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            test_mode_history <= '0;
+        end else begin
+            test_mode_history <= {test_mode_history[FLUSH_CYCLES-2:0], test_mode};
+        end
+    end
+
+    assign gate_enable = test_mode | (|test_mode_history) | !rst_n;
+
+    clock_gate u_gate (
+        .clk        (clk),
+        .enable     (gate_enable),
+        .test_enable(scan_en),
+        .gated_clk  (bist_clk)
+    );
+
     // Operation decode
     logic        running;
     step_t       step;
@@ -100,7 +133,7 @@ module mbist (
     assign next_descending = element == ELEMENT_UP_R1_W0 || element == ELEMENT_DOWN_R0_W1;
 
     // Sequencer
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             step <= STEP_EVEN_BANKS;
@@ -155,7 +188,7 @@ module mbist (
     logic [8:0]  table_address;
     logic        table_data;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_enable <= '0;
             bank_write <= 1'b0;
@@ -212,7 +245,7 @@ module mbist (
     logic [READ_LATENCY:0] check_last;
     step_t                 check_step [READ_LATENCY+1];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             check_read <= '0;
             check_value <= '0;
@@ -247,7 +280,7 @@ module mbist (
     assign compare_value = check_value[READ_LATENCY];
     assign compare_step = check_step[READ_LATENCY];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_mismatch <= '0;
             wave_mismatch <= '0;
@@ -281,7 +314,7 @@ module mbist (
     logic done_q;
     logic fail_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             done_q <= 1'b0;
             fail_q <= 1'b0;

@@ -296,6 +296,7 @@ module tcon_core #(
         .clk            (core_clk),
         .rst_n          (core_reset_n),
         .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .bist_start_sync(bist_start_sync),
         .bist_done      (bist_done),
         .bist_fail      (bist_fail),

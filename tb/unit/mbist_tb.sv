@@ -47,6 +47,7 @@ module mbist_tb;
         .clk            (clk),
         .rst_n          (rst_n),
         .test_mode      (test_mode),
+        .scan_en        (1'b0),
         .bist_start_sync(bist_start_sync),
         .bist_done      (bist_done),
         .bist_fail      (bist_fail),
