@@ -60,11 +60,12 @@ foreach row [$block getRows] {
 
 # Rows that share an NWell
 # An R0 row and the MX row on top of it share the NWell along their common
-# edge. Where a stretch of one ends less than the NWell spacing (0.62 um,
-# NW.b) before a stretch of the other begins, the two wells would stand as
-# separate shapes that close; the lower stretch is then carried on to meet
-# the upper one, so that the wells join.
-set nwell_space [expr {round(0.62 * $dbu)}]
+# edge, and each cell's well reaches 0.24 um beyond its sides. Where a stretch
+# of one row ends less than 1.10 um before a stretch of the other begins, the
+# two wells would stand as separate shapes closer than the NWell spacing
+# (0.62 um, NW.b); two sites apart, they stood 0.48 um apart. The lower
+# stretch is then carried on to meet the upper one, so that the wells join.
+set nwell_space [expr {round((0.62 + 2 * 0.24) * $dbu)}]
 set rows_by_bottom {}
 set index 0
 foreach entry $layout {
