@@ -132,12 +132,15 @@ handoff: gds
 # get an output folder of their own, named after their checks.
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_ONLY ?= slack,electrical
+# A fixed core count, so that runs repeat; the whole run records its figures
+# in runs/signoff.csv.
+SIGNOFF_CORES ?= 8
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(DESIGN_BUILD_DIR) -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
