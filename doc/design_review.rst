@@ -110,7 +110,8 @@ The two assertions named below are checked in every run.
        other four, then both tables and the ring), 46,080 cycles of March C-.
      - Power runs: the power of every bench run, with the virus highest, and
        IR analysed once on the ``bist`` run's activity.
-     - open, the BIST run draws more power than the virus run
+     - open: the BIST run draws 69.8 mW and the virus run 49.5 mW from the
+       core supply (run 012); IR under the BIST activity passes
    * - DR-7
      - The gate-control outputs leave about 1.5 ns from the clock pad to
        their registers. With ``core_clk`` in the middle of the west side and

@@ -5,6 +5,9 @@ Each run that decided something has a record in this folder. Timing is the
 slow corner for setup and the fast corner for hold, in the flow's own view
 unless the record says sign-off.
 
+``signoff.csv`` is generated: the sign-off command writes it with
+``--record`` (``make signoff``), and it holds the figures of run 012.
+
 .. list-table::
    :header-rows: 1
 
@@ -116,3 +119,12 @@ unless the record says sign-off.
      - n/a
      - 17 (NW.b)
      - n/a
+   * - :doc:`012_bist_gate_and_full_signoff`
+     - e696a3e
+     - sealed, filled GDS, whole sign-off recorded: SIGNOFF PASS
+     - +0.932 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - 1 track on 1 gcell edge over the adjusted capacity, with free tracks
+     - 0 router markers, 0 sign-off DRC markers
+     - 744,134 um2, 52.1%
