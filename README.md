@@ -11,58 +11,72 @@ clocked at 85 MHz.
 ![Routed chip: eight state banks in two paired columns, the waveform tables
 and lanes in the center column, the target ring above the south pads](doc/layout.png)
 
-The routed, sealed and filled chip of commit 084bc72 (run 009), 3,860 um
+The routed, sealed and filled chip of commit e696a3e (run 012), 3,860 um
 square.
 
-**Status: not signed off.** The RTL is frozen (see below). The whole
-sign-off of the routed, sealed and filled chip passes every check that has
-finished (timing in every mode and corner, crossings, equivalence, netlist
-simulation, power and IR among them), but LVS has not finished, DRC leaves 17
-NWell-notch markers in the cell rows, and two power targets are missed. Open items stand in `signoff/pending`.
+**Status: SIGNOFF PASS.** The whole sign-off (`signoff run`, as `make
+signoff` calls it) of the routed, sealed and filled chip built at commit
+e696a3e passed all 28 checks that apply, DRC and LVS included, in the modes
+func, shift and bist at the slow, typical and fast corners (run 012; its
+figures are in `runs/signoff.csv`). One target of the project's own checks
+is missed: the BIST run, not the power virus, draws the most power. It stands
+in `signoff/pending`. The RTL is frozen (see below).
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit be53ce4 (the last RTL change, the reset
-synchronizer's test-mode multiplexer). From here an RTL change needs a reason
-from a report, a review finding or a failing test. The die outline is frozen
+The RTL was frozen at commit be53ce4 (then the last RTL change, the reset
+synchronizer's test-mode multiplexer). From there an RTL change needs a
+reason from a report, a review finding or a failing test. One has been made
+since: commit d18826b puts the memory BIST controller behind a clock gate of
+its own, for the idle-power miss of run 010 (15.1% against 15%); run 012
+measured 13.0% after it. The die outline is frozen
 with it at a 3,860 x 3,860 um square. The routed chip's standard cells take
 0.733 mm2 (scan flops, clock trees, repair buffers, ties and diodes, without
 fillers) and the macros 4.384 mm2, so 52% utilization needs a 9.840 mm2 core,
 a square of 3,137 um. The pad ring (70 um seal-ring offset, 70 um bond pad,
 180 um I/O cell) and the 40 um core ring space take 360 um on each side, which
 gives 3,857 um, rounded up to 3,860 um. The core is 3,139.68 x 3,137.40 um at
-(360.00, 359.10) um, and the routed chip fills 52.0% of it.
+(360.00, 359.10) um, and the routed chip of run 012 fills 52.1% of it.
 
 ## Targets and results
 
 Figures come from the commit and run named in each row. The runs are in
 [runs/](runs/index.rst). "Sign-off" is the whole run of `signoff` on the
-routed chip of commit 084bc72 with the bench of commit d687d58; "CI" is
-`make ci` at commit e2aa139.
+chip built at commit e696a3e, with the configuration and bench of commit
+1ce34bf (run 012, `SIGNOFF PASS`); "own checks" are `make own-checks` on the
+same build; "CI" is `make ci` at commit 1ce34bf.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | d687d58, sign-off bench |
-| Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087, also on both netlists | d687d58, sign-off bench and gatesim |
-| Bench runs | 12 runs, under 40 s together | 12 runs, 29.3 s | e2aa139, CI |
-| Coverage, lines and branches | at least 90% each | 99.6%, 99.0% | e2aa139, CI |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | e2aa139, CI |
-| Standard cells at synthesis | about 30,000 (at most 60,000) | 26,283 with 32 windows | be53ce4, runs 007 and 009 |
-| Utilization of the core | 52% planned | 52.0% routed | 084bc72, run 009 |
-| Netlists equal to the RTL | proved | placed netlist (CI) and routed netlist (sign-off) equivalent | e2aa139, 084bc72 |
-| Setup and hold, func, shift and bist, slow, typical and fast | closed | closed, 54 of 54 items; flow view +0.905 ns setup, +0.085 ns hold | 084bc72, sign-off |
-| Slew, capacitance, fanout | within limits | pass, 28 of 28 | 084bc72, sign-off |
-| Clock-domain crossings | every crossing synchronized | pass, 8 of 8 | 084bc72, sign-off |
-| core_clk insertion delay from the pad | at most 3.5 ns | 3.138 ns | 084bc72, run 009 |
-| Scan shift through every chain, routed netlist | every bit | 7,764 of 7,764 | 084bc72, run 009 |
-| Control outputs after reset from all-X | none unknown | 0 of 288,000 samples | 084bc72, run 009 |
-| Static IR at 1.25 times the virus power | at most 2% (24 mV) per rail | 2.74 mV VDD, 2.39 mV VSS | d687d58, run 010 |
-| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 3.35 mV VDD, 2.82 mV VSS | d687d58, run 010 |
-| Virus run the highest in power | highest | missed: BIST 68.5 mW, virus 49.3 mW | d687d58, run 010 |
-| Idle standard-cell power against the workload's | at most 15% | missed: 15.1% | d687d58, run 010 |
-| Routing, antennas, grid, macros, placement | clean | pass | 084bc72, sign-off |
-| DRC of the GDS | clean | 17 NW.b markers in the cell rows; fill and density clean | f281faa fill on the 084bc72 layout, run 011 |
-| LVS of the GDS | clean | not finished | |
+| Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 1ce34bf, sign-off bench |
+| Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087, also on both netlists | 1ce34bf, sign-off bench and gatesim |
+| Bench runs | 12 runs, under 40 s together | 12 runs, 25.7 s one after another (the sign-off build of the bench, timed after the run) | 1ce34bf, sign-off |
+| Coverage, lines and branches | at least 90% each | pass, 3 of 3 items | 1ce34bf, sign-off and CI |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 1ce34bf, sign-off and CI |
+| Standard cells at synthesis | about 30,000 (at most 60,000) | 26,318 with 32 windows (26,359 as sign-off counts them) | e696a3e, run 012 |
+| Utilization of the core | 52% planned | 52.1% routed | e696a3e, run 012 |
+| Netlists equal to the RTL | proved | placed netlist (CI) and routed netlist (sign-off equiv and rtl) equivalent | 1ce34bf, e696a3e |
+| Setup and hold, func, shift and bist, slow, typical and fast | closed | closed, 54 of 54 items; +0.932 ns setup, +0.079 ns hold | e696a3e, sign-off |
+| Slew, capacitance, fanout | within limits | pass, 28 of 28 | e696a3e, sign-off |
+| Clock-domain crossings | every crossing synchronized | pass, 8 of 8 | e696a3e, sign-off |
+| core_clk insertion delay from the pad | at most 3.5 ns | 2.610 ns | e696a3e, own checks |
+| Scan shift through every chain, routed netlist | every bit | 7,768 of 7,768 | e696a3e, own checks |
+| Control outputs after reset from all-X | none unknown | 0 of 288,000 samples | e696a3e, own checks |
+| Static IR at 1.25 times the virus power | at most 2% (24 mV) per rail | 2.61 mV VDD, 2.44 mV VSS | e696a3e, own checks |
+| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 3.14 mV VDD, 2.93 mV VSS | e696a3e, own checks |
+| Virus run the highest in power | highest | missed: BIST 69.8 mW, virus 49.5 mW (core supply) | e696a3e, own checks |
+| Idle standard-cell power against the workload's | at most 15% | 13.0% | e696a3e, own checks |
+| Routing, antennas, grid, macros, placement | clean | pass | e696a3e, sign-off |
+| DRC of the GDS | clean | pass, 0 markers counted | e696a3e, sign-off |
+| LVS of the GDS | clean | pass, 207,253 instances and 38,134 nets, no open or short | e696a3e, sign-off |
+
+Sign-off's notes on what it left out: the SRAMs, I/O cells, bond pads and
+I/O fillers are black boxes in DRC and LVS; 801 Pad.fR markers where each
+bond pad meets its I/O cell are not counted; the rtl check holds scan_en at
+0, leaves the scan outputs out, and settles 6 of its 24,972 compare points
+by 20,000 random cycles rather than a proof. The lock check is not
+applicable in a clone outside the project's checkout, so it was run on its
+own at commit 1ce34bf in the checkout, where it passed.
 
 ## Building and testing
 
@@ -75,7 +89,8 @@ checks on the RTL; synthesis, floorplan and placement with the floorplan and
 scan checks and a check that each of them fails on a bad input; the
 placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
-the early sign-off of the placed DEF. It took 14 minutes at commit e2aa139.
+the early sign-off of the placed DEF. It passed in 11 minutes at commit
+1ce34bf, from a clean clone with an empty HOME.
 
 Other targets:
 
@@ -84,7 +99,7 @@ Other targets:
 | `make synth`, `place`, `cts`, `route`, `final` | the flow up to each stage |
 | `make gds` | the merged GDS with seal ring and density fill, and its picture |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist and SDC by mode |
-| `make signoff` | a clean rebuild, the full sign-off and the own checks |
+| `make signoff` | a clean rebuild, the whole sign-off with its figures recorded in `runs/signoff.csv`, and the own checks |
 | `make own-checks` | scan, reset, utilization, insertion delay, power and IR checks of the routed chip |
 | `make check-scan` | the scan chains of the routed chip |
 
@@ -114,29 +129,34 @@ versions and the step that each runs.
   (DR-1 to DR-15), each finding with the test or run that covers it.
 - Reference model, full RTL at full size, 11 SRAMs, clock gates and
   synchronizers behind wrappers, 61 pads; RTL frozen with the outline.
-- Self-checking chip testbench, 12 runs in 29 s, with both figures and the
-  power windows printed.
+- Self-checking chip testbench, 12 runs, with both figures and the power
+  windows printed.
 - Constraints by mode, flow to a sealed, filled GDS with scan chains, clock
   trees with the early branch of the north outputs, a timing ECO after
   routing, and CI as above.
-- Timing, electrical, crossings, equivalence, netlist simulation, power and
-  IR pass in the sign-off run.
+- The whole sign-off of the sealed, filled chip: SIGNOFF PASS (run 012),
+  DRC and LVS included, with the figures recorded.
+- Hand-off views (`make handoff`) of the run 012 build: GDS, LEF, Liberty
+  and SPEF at the slow, typical and fast corners, netlist and SDC of each
+  mode. The kit has one set of extraction rules, so the three SPEF files
+  hold the same extraction.
 - Own checks of the routed chip: scan shift, reset from all-X, utilization,
   insertion delay, power of every run and IR at 1.25 times the power, each
-  seen to fail on bad inputs (`make own-checks`).
+  seen to fail on bad inputs (`make own-checks`). Idle power is 13.0% of the
+  workload's since the BIST controller's clock gate (run 012).
 
 ## Open
 
-- DRC: 17 NW.b markers (NWell notches between standard cells) from placement
-  remain; the redone density fill passes every fill and density rule (run 011).
-- LVS and the recorded sign-off figures (`runs/signoff.csv`): the whole run
-  had not finished its DRC and LVS at this landing.
-- The BIST run draws more power than the virus run (run 010).
-- Idle standard-cell power is 15.1% of the workload's (run 010).
-- Seven surviving mutants that no bench written from the specification can
-  catch (power-only enables, the ring clear, a synchronizer's reset): listed
-  in the CI report.
+- The BIST run draws more power than the virus run (69.8 against 49.5 mW
+  from the core supply, run 012). BIST runs March C- on four banks at once,
+  which the 50,000-cycle limit needs, and no functional run reaches more
+  than one bank read and one bank write a cycle. IR under the BIST activity
+  was analysed too and passes (3.14 mV at 1.25 times its power).
+- Seven surviving mutants that no bench written from the specification
+  catches (power-only enables, the ring clear's reset term, the BIST bank
+  issue in the tables step, a synchronizer's reset, the scan start
+  condition): listed in the sign-off and CI reports.
+- Six compare points of the rtl check rest on random cycles rather than a
+  proof (sign-off note, run 012).
 - Window count: 40 windows would come nearer the 30,000-cell estimate (run
   007); 32 was kept, as the product's function list gives it.
-- The hand-off views (`make handoff`) have not been built since their
-  extraction was changed.
