@@ -272,7 +272,7 @@ A window descriptor is dropped, and its target words are skipped, when its
 rectangle is invalid, when N is wrong or over 240, or when the waveform tables
 are invalid (after a reset, or during or after an unfinished load).
 
-Windows wait in the staged set, which holds 32 of them. The staged set becomes
+Up to 40 windows are in use at once. They wait in the staged set, which holds 40 of them. The staged set becomes
 the active set when the next frame starts, and the active set is retired when
 that frame's last pixel has been matched. A window is therefore offered to
 every pixel it covers in exactly one frame. An image window is staged only once

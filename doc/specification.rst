@@ -76,7 +76,7 @@ Units
      - pair sequence, clearing pass, frame start rule, clock-gate enables
    * - ``window_table``
      - core
-     - staged and active window sets, the 32-way match, newest wins
+     - staged and active window sets, the 40-way match, newest wins
    * - ``target_fetch``
      - core
      - image target words from the ring, one read per cycle at most
@@ -215,7 +215,7 @@ the frame's last pair is known (at least nine cycles later) and decides then.
 Window match
 ~~~~~~~~~~~~
 
-Each set holds ``WINDOW_COUNT`` (32) slots of rectangle, mode, fill target and
+Each set holds ``WINDOW_COUNT`` (40) slots of rectangle, mode, fill target and
 ring pointer. Slots are filled in arrival order, so the newest covering window
 is the highest covering slot. The match stage compares the pair's row and pair
 column with all slots at once, then picks the highest hit. For an image
@@ -730,7 +730,7 @@ macro read take two cycles.
 Match stages
 ~~~~~~~~~~~~
 
-The window match compares the pair's row and pair column with all 32
+The window match compares the pair's row and pair column with all 40
 rectangles (four 7-bit comparisons per slot) and then picks the highest hit and
 its fields. It does not depend on the state, so it runs ahead of the state read
 and is split into at least two stages, compare and then newest select. The 7 by

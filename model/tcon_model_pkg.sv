@@ -13,7 +13,7 @@ package tcon_model_pkg;
   localparam int TRANSITIONS = 36;
   localparam int TABLE_WORDS = 512;
   localparam int LOAD_WORDS = 1024;
-  localparam int WINDOW_COUNT = 32;
+  localparam int WINDOW_COUNT = 40;
   localparam int MAX_TARGET_WORDS = 240;
   localparam int RESET_CHARGE_LIMIT = 512;
   localparam int RESET_FRAME_PERIOD = 1700000;

@@ -6,7 +6,7 @@
 // clock gate of their own, open during frames and whenever the parser writes
 // the staged set.
 module pixel_pipeline #(
-    parameter int WINDOW_COUNT = 32
+    parameter int WINDOW_COUNT = 40
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Core of the timing controller, inside the pad ring
 module tcon_core #(
-    parameter int WINDOW_COUNT = 32
+    parameter int WINDOW_COUNT = 40
 ) (
     input  logic       core_clk,
     input  logic       core_rst_n,

@@ -7,7 +7,7 @@
 // the next stage, and the pair's index inside the winning window is formed on a
 // third stage, so that the winner's fields travel with the pair.
 module window_table #(
-    parameter int WINDOW_COUNT = 32
+    parameter int WINDOW_COUNT = 40
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -2,7 +2,7 @@
 
 // Unit bench of pixel_pipeline: window-set and ring models, frame timing and clock-enable checks
 module pixel_pipeline_tb #(
-    parameter int WINDOW_COUNT = 32
+    parameter int WINDOW_COUNT = 40
 );
 
     localparam int FRAME_PAIRS = 15250;
@@ -828,7 +828,7 @@ module pixel_pipeline_tb #(
                   $sformatf("window staged %0d cycles after the last pair: gap %0d", delay, gap_before[frame + 1]));
         end
 
-        // Two back-to-back frames of 32 windows each, with the first and last
+        // Two back-to-back frames of WINDOW_COUNT windows each, with the first and last
         // pairs taking their own frame's newest window. Both sets are staged
         // during the frame before their own.
         offer(new_fill(0, 0, 0, 0, 5));
@@ -854,11 +854,11 @@ module pixel_pipeline_tb #(
         ids.push_back(new_fill(121, 121, 124, 124, 4));
         foreach (ids[k]) offer(ids[k]);
         cycles(1);
-        check(staged_ids.size() == WINDOW_COUNT && !stage_ready, "staged set not full after 32 windows");
+        check(staged_ids.size() == WINDOW_COUNT && !stage_ready, "staged set not full after WINDOW_COUNT windows");
         wait_frames_idle(100000);
         check(frame_windows[frame] == WINDOW_COUNT && frame_windows[frame + 1] == WINDOW_COUNT,
-              "frames did not take 32 windows each");
-        check(start_cycle[frame + 1] - start_cycle[frame] == FRAME_PAIRS, "frames of 32 windows not back to back");
+              "frames did not take WINDOW_COUNT windows each");
+        check(start_cycle[frame + 1] - start_cycle[frame] == FRAME_PAIRS, "full frames not back to back");
         check(first_even[frame] == 3'd1 && last_even[frame] == 3'd2
               && first_even[frame + 1] == 3'd3 && last_even[frame + 1] == 3'd4,
               "first or last pair took another frame's window");
