@@ -450,9 +450,17 @@ waveform tables and lanes, one for the window table's match stages, and one for
 clearing pass and closes them a few cycles after. The window table's active
 set loads only at a frame's pair 0, so its fields sit behind a gate of their
 own instead of a hold multiplexer on every bit. All gates are open while the
-core is in reset, so every register behind them takes its reset value. Every gate's enable also
-takes ``test_mode``, so BIST sees free-running registers, and the gates' test
-enable is ``scan_en``.
+core is in reset, so every register behind them takes its reset value, and the
+gates' test enable is ``scan_en``, so every register shifts in scan.
+
+The functional gates do not take ``test_mode``. In BIST the macros run from
+the free core clock at their BIST clock pins, and the only functional registers
+that BIST needs are the output registers at the macros. Each state bank and
+each waveform table therefore has a gate of its own on its output register. In
+the functional mode it opens together with its column's gate (or the lanes'
+gate), and in BIST it opens only at the edge that takes a read word from its
+macro, on the BIST controller's request. The controller itself sits behind a
+gate that is open in test mode and for a few cycles after it.
 
 The memory BIST controller has a gate of its own, opened by ``test_mode``
 and for six cycles after it falls: in the functional mode the controller has

@@ -19,12 +19,14 @@ module mbist (
     output logic         bank_bist_ren,
     output logic [10:0]  bank_bist_addr,
     output logic [63:0]  bank_bist_din,
+    output logic [7:0]   bank_bist_capture,
     input  logic [511:0] bank_dout,
     output logic [1:0]   wave_bist_men,
     output logic         wave_bist_wen,
     output logic         wave_bist_ren,
     output logic [8:0]   wave_bist_addr,
     output logic [63:0]  wave_bist_din,
+    output logic         wave_bist_capture,
     input  logic [127:0] wave_dout,
     output logic         ring_bist_wmen,
     output logic         ring_bist_wen,
@@ -218,6 +220,26 @@ module mbist (
             end
         end
     end
+
+    // Output register clocks
+    // Only the output registers of the macros under test are clocked in BIST,
+    // each at the edge that takes its read word, one cycle after the read
+    // request reaches the macro.
+    logic [7:0] bank_capture;
+    logic       table_capture;
+
+    always_ff @(posedge bist_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_capture <= '0;
+            table_capture <= 1'b0;
+        end else begin
+            bank_capture <= bank_read ? bank_enable : 8'h00;
+            table_capture <= table_read;
+        end
+    end
+
+    assign bank_bist_capture = bank_capture;
+    assign wave_bist_capture = table_capture;
 
     assign bank_bist_men = bank_enable;
     assign bank_bist_wen = bank_write;

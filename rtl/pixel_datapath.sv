@@ -38,12 +38,14 @@ module pixel_datapath (
     input  logic         bank_bist_ren,
     input  logic [10:0]  bank_bist_addr,
     input  logic [63:0]  bank_bist_din,
+    input  logic [7:0]   bank_bist_capture,
     output logic [511:0] bank_dout,
     input  logic [1:0]   wave_bist_men,
     input  logic         wave_bist_wen,
     input  logic         wave_bist_ren,
     input  logic [8:0]   wave_bist_addr,
     input  logic [63:0]  wave_bist_din,
+    input  logic         wave_bist_capture,
     output logic [127:0] wave_dout
 );
 
@@ -64,7 +66,7 @@ module pixel_datapath (
     // Gates stay open during reset, so that every register behind them takes
     // its reset value in a simulator that applies an asynchronous clear only
     // on the clear's own edge.
-    assign lane_enable = wave_clock_enable | load_write | load_write_q | scan_busy | test_mode | !rst_n;
+    assign lane_enable = wave_clock_enable | load_write | load_write_q | scan_busy | !rst_n;
 
     clock_gate u_gate_lanes (
         .clk        (clk),
@@ -123,6 +125,7 @@ module pixel_datapath (
         .bist_ren    (bank_bist_ren),
         .bist_addr   (bank_bist_addr),
         .bist_din    (bank_bist_din),
+        .bist_capture(bank_bist_capture),
         .bank_dout   (bank_dout)
     );
 
@@ -210,6 +213,8 @@ module pixel_datapath (
         .bist_clk     (clk),
         .rst_n        (rst_n),
         .test_mode    (test_mode),
+        .scan_en      (scan_en),
+        .read_clock_enable(lane_enable | wave_bist_capture),
         .read_enable  (lane_read[0] | scan_read),
         .read_address (scan_busy ? scan_address : lane_address[0]),
         .write_enable (load_write),
@@ -228,6 +233,8 @@ module pixel_datapath (
         .bist_clk     (clk),
         .rst_n        (rst_n),
         .test_mode    (test_mode),
+        .scan_en      (scan_en),
+        .read_clock_enable(lane_enable | wave_bist_capture),
         .read_enable  (lane_read[1]),
         .read_address (lane_address[1]),
         .write_enable (load_write),

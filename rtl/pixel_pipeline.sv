@@ -45,12 +45,14 @@ module pixel_pipeline #(
     input  logic         bank_bist_ren,
     input  logic [10:0]  bank_bist_addr,
     input  logic [63:0]  bank_bist_din,
+    input  logic [7:0]   bank_bist_capture,
     output logic [511:0] bank_dout,
     input  logic [1:0]   wave_bist_men,
     input  logic         wave_bist_wen,
     input  logic         wave_bist_ren,
     input  logic [8:0]   wave_bist_addr,
     input  logic [63:0]  wave_bist_din,
+    input  logic         wave_bist_capture,
     output logic [127:0] wave_dout
 );
 
@@ -128,7 +130,7 @@ module pixel_pipeline #(
     logic match_enable;
 
     // Open during reset, like every gate of the core
-    assign match_enable = match_clock_enable || stage_valid || drop_staged_images || test_mode || !rst_n;
+    assign match_enable = match_clock_enable || stage_valid || drop_staged_images || !rst_n;
 
     clock_gate u_match_gate (
         .clk        (clk),
@@ -235,12 +237,14 @@ module pixel_pipeline #(
         .bank_bist_ren    (bank_bist_ren),
         .bank_bist_addr   (bank_bist_addr),
         .bank_bist_din    (bank_bist_din),
+        .bank_bist_capture(bank_bist_capture),
         .bank_dout        (bank_dout),
         .wave_bist_men    (wave_bist_men),
         .wave_bist_wen    (wave_bist_wen),
         .wave_bist_ren    (wave_bist_ren),
         .wave_bist_addr   (wave_bist_addr),
         .wave_bist_din    (wave_bist_din),
+        .wave_bist_capture(wave_bist_capture),
         .wave_dout        (wave_dout)
     );
 

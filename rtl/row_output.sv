@@ -9,7 +9,6 @@
 module row_output (
     input  logic       clk,
     input  logic       rst_n,
-    input  logic       test_mode,
     input  logic       scan_en,
     input  logic       px_valid,
     input  logic [6:0] px_row,
@@ -69,9 +68,8 @@ module row_output (
     logic [COLLECT_BITS-1:0] row_collect;
     logic [ROW_BITS-1:0] row_burst;
 
-    // In test mode the gate stays open, so that scan capture reaches the row registers.
     // Open during reset, like every gate of the core
-    assign buffer_enable = px_valid || burst_on || test_mode || !rst_n;
+    assign buffer_enable = px_valid || burst_on || !rst_n;
 
     clock_gate u_buffer_gate (
         .clk        (clk),

@@ -4,6 +4,8 @@ module state_bank (
     input  logic        bist_clk,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
+    input  logic        read_clock_enable,
     input  logic        read_enable,
     input  logic [10:0] read_word,
     input  logic        write_enable,
@@ -42,8 +44,21 @@ module state_bank (
         data_q <= write_data;
     end
 
-    // The output keeps the last word read, so it is captured every cycle
-    always_ff @(posedge clk) begin
+    // Output register
+    // The output register has a gate of its own on the free clock, so that
+    // BIST, which reaches the macro through its BIST port, clocks only this
+    // register and only for its own reads. In the functional mode the gate
+    // opens with the column's, and the output keeps the last word read.
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk        (bist_clk),
+        .enable     (read_clock_enable),
+        .test_enable(scan_en),
+        .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         read_data <= macro_dout;
     end
 

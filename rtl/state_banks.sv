@@ -22,6 +22,7 @@ module state_banks (
     input  logic         bist_ren,
     input  logic [10:0]  bist_addr,
     input  logic [63:0]  bist_din,
+    input  logic [7:0]   bist_capture,
     output logic [511:0] bank_dout
 );
 
@@ -34,7 +35,7 @@ module state_banks (
 
     // Column clocks, banks 0-3 west and 4-7 east
     // Open during reset, like every gate of the core
-    assign gate_enable = clock_enable | test_mode | !rst_n;
+    assign gate_enable = clock_enable | !rst_n;
 
     clock_gate u_gate_west (
         .clk        (clk),
@@ -61,6 +62,8 @@ module state_banks (
             .bist_clk    (clk),
             .rst_n       (rst_n),
             .test_mode   (test_mode),
+            .scan_en     (scan_en),
+            .read_clock_enable(gate_enable | bist_capture[b]),
             .read_enable (read_enable && read_pair[2:0] == 3'(b)),
             .read_word   (read_pair[13:3]),
             .write_enable(write_enable && write_pair[2:0] == 3'(b)),

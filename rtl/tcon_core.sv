@@ -206,12 +206,14 @@ module tcon_core #(
     logic         bank_bist_ren;
     logic [10:0]  bank_bist_addr;
     logic [63:0]  bank_bist_din;
+    logic [7:0]   bank_bist_capture;
     logic [511:0] bank_dout;
     logic [1:0]   wave_bist_men;
     logic         wave_bist_wen;
     logic         wave_bist_ren;
     logic [8:0]   wave_bist_addr;
     logic [63:0]  wave_bist_din;
+    logic         wave_bist_capture;
     logic [127:0] wave_dout;
 
     pixel_pipeline #(
@@ -254,12 +256,14 @@ module tcon_core #(
         .bank_bist_ren     (bank_bist_ren),
         .bank_bist_addr    (bank_bist_addr),
         .bank_bist_din     (bank_bist_din),
+        .bank_bist_capture (bank_bist_capture),
         .bank_dout         (bank_dout),
         .wave_bist_men     (wave_bist_men),
         .wave_bist_wen     (wave_bist_wen),
         .wave_bist_ren     (wave_bist_ren),
         .wave_bist_addr    (wave_bist_addr),
         .wave_bist_din     (wave_bist_din),
+        .wave_bist_capture (wave_bist_capture),
         .wave_dout         (wave_dout)
     );
 
@@ -267,7 +271,6 @@ module tcon_core #(
     row_output u_row_output (
         .clk        (core_clk),
         .rst_n      (core_reset_n),
-        .test_mode  (test_mode),
         .scan_en    (scan_en),
         .px_valid   (px_valid),
         .px_row     (px_row),
@@ -305,12 +308,14 @@ module tcon_core #(
         .bank_bist_ren  (bank_bist_ren),
         .bank_bist_addr (bank_bist_addr),
         .bank_bist_din  (bank_bist_din),
+        .bank_bist_capture(bank_bist_capture),
         .bank_dout      (bank_dout),
         .wave_bist_men  (wave_bist_men),
         .wave_bist_wen  (wave_bist_wen),
         .wave_bist_ren  (wave_bist_ren),
         .wave_bist_addr (wave_bist_addr),
         .wave_bist_din  (wave_bist_din),
+        .wave_bist_capture(wave_bist_capture),
         .wave_dout      (wave_dout),
         .ring_bist_wmen (ring_bist_wmen),
         .ring_bist_wen  (ring_bist_wen),

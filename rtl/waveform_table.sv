@@ -4,6 +4,8 @@ module waveform_table (
     input  logic        bist_clk,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
+    input  logic        read_clock_enable,
     input  logic        read_enable,
     input  logic [8:0]  read_address,
     input  logic        write_enable,
@@ -42,7 +44,17 @@ module waveform_table (
         data_q <= write_data;
     end
 
-    always_ff @(posedge clk) begin
+    // Output register, on a gate of its own as in the state banks
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk        (bist_clk),
+        .enable     (read_clock_enable),
+        .test_enable(scan_en),
+        .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         read_data <= macro_dout;
     end
 

@@ -25,12 +25,14 @@ module mbist_tb;
     logic         bank_bist_ren;
     logic [10:0]  bank_bist_addr;
     logic [63:0]  bank_bist_din;
+    logic [7:0]   bank_bist_capture;
     logic [511:0] bank_dout;
     logic [1:0]   wave_bist_men;
     logic         wave_bist_wen;
     logic         wave_bist_ren;
     logic [8:0]   wave_bist_addr;
     logic [63:0]  wave_bist_din;
+    logic         wave_bist_capture;
     logic [127:0] wave_dout;
     logic         ring_bist_wmen;
     logic         ring_bist_wen;
@@ -56,12 +58,14 @@ module mbist_tb;
         .bank_bist_ren  (bank_bist_ren),
         .bank_bist_addr (bank_bist_addr),
         .bank_bist_din  (bank_bist_din),
+        .bank_bist_capture(bank_bist_capture),
         .bank_dout      (bank_dout),
         .wave_bist_men  (wave_bist_men),
         .wave_bist_wen  (wave_bist_wen),
         .wave_bist_ren  (wave_bist_ren),
         .wave_bist_addr (wave_bist_addr),
         .wave_bist_din  (wave_bist_din),
+        .wave_bist_capture(wave_bist_capture),
         .wave_dout      (wave_dout),
         .ring_bist_wmen (ring_bist_wmen),
         .ring_bist_wen  (ring_bist_wen),
@@ -122,7 +126,18 @@ module mbist_tb;
             if (bank_bist_men[bank] && bank_bist_ren) begin
                 read_address <= bank_bist_addr;
             end
-            bank_dout[64*bank +: 64] <= read_data(bank, read_issued, read_address, macro_dout);
+            // The output register is clocked only when the controller asks for it
+            if (bank_bist_capture[bank]) begin
+                bank_dout[64*bank +: 64] <= read_data(bank, read_issued, read_address, macro_dout);
+            end
+        end
+
+        // Exactly the delivery cycle of each read opens the register's clock
+        always @(posedge clk) begin
+            if (rst_n && bank_bist_capture[bank] !== read_issued) begin
+                fail($sformatf("bank %0d output clock request %b, read delivered %b", bank,
+                                 bank_bist_capture[bank], read_issued));
+            end
         end
     end
 
@@ -156,8 +171,17 @@ module mbist_tb;
             if (wave_bist_men[table_index] && wave_bist_ren) begin
                 read_address <= wave_bist_addr;
             end
-            wave_dout[64*table_index +: 64] <= read_data(MACRO_WAVE_0 + table_index, read_issued,
-                                                         {2'b00, read_address}, macro_dout);
+            if (wave_bist_capture) begin
+                wave_dout[64*table_index +: 64] <= read_data(MACRO_WAVE_0 + table_index, read_issued,
+                                                             {2'b00, read_address}, macro_dout);
+            end
+        end
+
+        always @(posedge clk) begin
+            if (rst_n && wave_bist_capture !== read_issued) begin
+                fail($sformatf("table %0d output clock request %b, read delivered %b", table_index,
+                                 wave_bist_capture, read_issued));
+            end
         end
     end
 

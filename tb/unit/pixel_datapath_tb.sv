@@ -52,8 +52,17 @@ module pixel_datapath_tb;
     logic [8:0]   wave_bist_addr = '0;
     logic [63:0]  wave_bist_din = '0;
     logic [127:0] wave_dout;
+    logic [7:0]   bank_bist_capture = '0;
+    logic         wave_bist_capture = 1'b0;
 
     always #5 clk = ~clk;
+
+    // Output register clocks, requested as the BIST controller does: one cycle
+    // after each read request at the macro
+    always @(posedge clk) begin
+        bank_bist_capture <= bank_bist_ren ? bank_bist_men : 8'h00;
+        wave_bist_capture <= wave_bist_ren && wave_bist_men != 2'b00;
+    end
 
     pixel_datapath dut (.*);
 

@@ -15,7 +15,6 @@ module row_output_tb;
 
     logic       clk = 1'b0;
     logic       rst_n = 1'b0;
-    logic       test_mode = 1'b0;
     logic       scan_en = 1'b0;
     logic       px_valid = 1'b0;
     logic [6:0] px_row = '0;
@@ -34,7 +33,6 @@ module row_output_tb;
     row_output dut (
         .clk        (clk),
         .rst_n      (rst_n),
-        .test_mode  (test_mode),
         .scan_en    (scan_en),
         .px_valid   (px_valid),
         .px_row     (px_row),
