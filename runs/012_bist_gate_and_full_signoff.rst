@@ -192,7 +192,7 @@ in the checkout at the same commit (``--only lock``), it passed 2 of 2 items.
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [reason reworded] the clone has no copy of the locked limits beside it, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 16 s

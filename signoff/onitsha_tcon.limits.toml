@@ -117,3 +117,9 @@ max = 15250
 [[goal]]
 figure = "bench_bist_cycles"
 max = 50000
+
+# square die from 52% utilization at RTL freeze, 3,855 to 3,900 um a side
+[[goal]]
+figure = "die_area_um2"
+min = 14861025
+max = 15210000
