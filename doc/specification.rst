@@ -740,7 +740,10 @@ Match stages
 
 The window match compares the pair's row and pair column with all 40
 rectangles (four 7-bit comparisons per slot) and then picks the highest hit and
-its fields. It does not depend on the state, so it runs ahead of the state read
+its fields. The newest select works on groups of eight slots, with a priority
+over the groups beside it, so that its depth does not grow with the slot count
+(a plain priority chain over 40 slots left 0.68 ns of setup slack at placement,
+run 013). It does not depend on the state, so it runs ahead of the state read
 and is split into at least two stages, compare and then newest select. The 7 by
 7 bit multiplier for the index inside an image window has a stage of its own,
 and the target word then takes the ring's two-cycle read. The match takes each

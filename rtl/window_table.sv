@@ -255,11 +255,36 @@ module window_table #(
     logic [6:0]              select_pair0;
     logic [6:0]              select_pair1;
 
+    // The priority runs in groups of eight slots, with a second priority over
+    // the groups beside it, so the select does not ripple through all slots.
+    localparam int GROUP_SIZE = 8;
+    localparam int GROUPS = (WINDOW_COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
+
+    logic [GROUPS-1:0] group_hit;
+    logic [GROUPS-1:0] group_above;
+
     always_comb begin
+        group_hit = '0;
+        for (int slot = 0; slot < WINDOW_COUNT; slot++) begin
+            group_hit[slot / GROUP_SIZE] = group_hit[slot / GROUP_SIZE] | hit_q[slot];
+        end
+
         hit_above = 1'b0;
+        for (int group = GROUPS - 1; group >= 0; group--) begin
+            group_above[group] = hit_above;
+            hit_above = hit_above | group_hit[group];
+        end
+    end
+
+    always_comb begin
+        logic above_in_group;
+        above_in_group = 1'b0;
         for (int slot = WINDOW_COUNT - 1; slot >= 0; slot--) begin
-            newest[slot] = hit_q[slot] && !hit_above;
-            hit_above = hit_above || hit_q[slot];
+            if (slot % GROUP_SIZE == GROUP_SIZE - 1 || slot == WINDOW_COUNT - 1) begin
+                above_in_group = 1'b0;
+            end
+            newest[slot] = hit_q[slot] && !above_in_group && !group_above[slot / GROUP_SIZE];
+            above_in_group = above_in_group | hit_q[slot];
         end
     end
 
