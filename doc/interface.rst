@@ -153,6 +153,17 @@ In functional mode ``scan_out`` is low and ``bist_done`` and ``bist_fail`` are l
 The memories are reached through their BIST ports whenever ``test_mode`` is 1,
 so functional traffic must not be sent in bist mode.
 
+In shift mode the tester drives ``core_clk`` and ``host_clk`` from one 20 MHz
+clock, so both pads get the same period and their rising edges coincide. This
+is needed because chain 0 starts with host_clk registers and continues on
+core_clk registers. A lockup latch between the two holds the last host_clk bit
+while ``host_clk`` is high and passes it on the falling edge, so the first
+core_clk register takes it at the next common rising edge, half a period
+later. The hop is timed as a synchronous path with both clock trees at every
+corner. The two tester channels must therefore run at exactly the same
+frequency, while a small phase offset between them only uses up part of that
+half period.
+
 Resets
 ------
 
