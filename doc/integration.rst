@@ -5,7 +5,7 @@ onitsha-tcon sits on the label's board between the host processor and the
 panel. The host writes packets over an 8-bit link with a forwarded clock on the
 south side, and the chip drives the panel's source and gate drivers from the
 north side. The clocks and resets enter on the west side and the test pins on
-the east. The die is 3,860 um square with 61 pads, as derived in
+the east. The die is 3,880 um square with 61 pads, as derived in
 :doc:`specification` (Floorplan), where the pad order along each side is also
 given. Packet formats and pin timing are in :doc:`interface`.
 

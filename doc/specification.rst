@@ -500,18 +500,19 @@ abstracts.
      - 4.384
 
 With about 0.6 mm2 of standard cells the core holds about 4.98 mm2. At 52%
-utilization it needs 9.6 mm2, which is a square of 3.1 mm. Each side of the pad
+utilization it needs 9.6 mm2, which is a square of 3.1 mm. That was the plan
+before the first synthesis; the frozen figures follow below. Each side of the pad
 ring takes 70 um of seal-ring offset, 70 um of bond pad and 180 um of I/O cell,
 and the core supply ring needs another 40 um inside it, 360 um in all.
 
 The outline was frozen with the RTL, from the routed chip of the frozen RTL
-(run 008). Its standard cells, with scan flops, clock trees, repair buffers,
-ties and antenna diodes but without fillers, take 0.733 mm2. With the
-4.384 mm2 of macros that is 5.117 mm2, and 52% utilization asks for a core of
-9.840 mm2, a square of 3,137 um. Adding 360 um on each side gives a die of
-3,857 um, which we round up to a square of 3,860 um. The core then runs from
-(360.00, 359.10) to (3,499.68, 3,496.50) um, on the 0.48 um sites and the
-3.78 um rows, and is 3,139.68 x 3,137.40 um.
+at 40 windows (run 013). Its standard cells, with scan flops, clock trees,
+repair buffers, ties and antenna diodes but without fillers, take 0.804 mm2.
+With the 4.384 mm2 of macros that is 5.188 mm2, and 52% utilization asks for a
+core of 9.977 mm2, a square of 3,159 um. Adding 360 um on each side gives a die
+of 3,879 um, which we round up to a square of 3,880 um. The core then runs from
+(360.00, 359.10) to (3,519.84, 3,519.18) um, on the 0.48 um sites and an even
+number of 3.78 um rows, and is 3,159.84 x 3,160.08 um.
 
 .. list-table::
    :header-rows: 1
@@ -519,11 +520,11 @@ ties and antenna diodes but without fillers, take 0.733 mm2. With the
    * - Frozen outline
      - Value
    * - Die
-     - 3,860 x 3,860 um
+     - 3,880 x 3,880 um
    * - Core
-     - 3,139.68 x 3,137.40 um at (360.00, 359.10) um
+     - 3,159.84 x 3,160.08 um at (360.00, 359.10) um
    * - Utilization planned
-     - 52% (51.9% with the cell area above)
+     - 52% (52.0% with the cell area above)
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -32,8 +32,8 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighol
 # The outline is frozen. floorplan.tcl derives it again from the pad ring and
 # the core ring space, and stops if the two differ. The core's corner sits on
 # the 0.48 um sites and the 3.78 um rows.
-export DIE_AREA = 0 0 3860 3860
-export CORE_AREA = 360 359.1 3499.68 3496.5
+export DIE_AREA = 0 0 3880 3880
+export CORE_AREA = 360 359.1 3519.84 3519.18
 export IO_SEALRING_OFFSET = 70
 export IO_BONDPAD_SIZE = 70
 export IO_LENGTH = 180

@@ -18,8 +18,8 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 # The six core VDD and six core VSS pads, where each meets its net's wires
 # (make feed-points)
-sources.VDD = [["TopMetal2", 3571.0, 1568.0], ["TopMetal2", 908.0, 3571.0], ["TopMetal2", 2635.0, 3571.0], ["TopMetal2", 1250.0, 289.0], ["TopMetal2", 3190.0, 289.0], ["TopMetal2", 289.0, 1385.0]]
-sources.VSS = [["TopMetal2", 3551.0, 1750.655], ["TopMetal1", 1065.0, 3551.0], ["TopMetal1", 2792.0, 3551.0], ["TopMetal1", 1447.0, 309.0], ["TopMetal1", 3384.0, 309.0], ["TopMetal2", 309.0, 1750.655]]
+sources.VDD = [["TopMetal2", 3591.0, 1541.0], ["TopMetal2", 912.0, 3591.0], ["TopMetal2", 2650.0, 3591.0], ["TopMetal2", 1255.0, 289.0], ["TopMetal2", 3205.0, 289.0], ["TopMetal2", 289.0, 1391.0]]
+sources.VSS = [["TopMetal2", 3571.0, 1758.655], ["TopMetal1", 1070.0, 3571.0], ["TopMetal1", 2808.0, 3571.0], ["TopMetal1", 1450.0, 309.0], ["TopMetal1", 3400.0, 309.0], ["TopMetal2", 309.0, 1758.655]]
 
 # Modes
 [[mode]]
