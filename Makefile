@@ -35,7 +35,7 @@ LEF_FILES := $(TECH_LEF) $(SC_LEF) $(IO_LEFS) $(ADDITIONAL_LEFS)
 FLOW_ARGS = DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final gds handoff signoff signoff-only own-checks check-scan \
+.PHONY: synth floorplan place cts route final gds handoff hop-timing signoff signoff-only own-checks check-scan \
 	check-floorplan check-floorplan-fails ci-flow clean-flow
 
 # Synthesis
@@ -126,6 +126,17 @@ handoff: gds
 		VIEW_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
 		$(PNR_RUN) flow/timing_view.tcl > $(HANDOFF_DIR)/view_$(corner).log &&) true
 	ls -l $(HANDOFF_DIR)
+
+# Scan chain 0's clock change in shift mode, one corner a session
+HOP_DIR := $(FINAL_DIR)/hop
+
+hop-timing:
+	mkdir -p $(HOP_DIR)
+	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS="$(CORNER_LIBS_$(corner))" VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
+		HOP_SDC=constraints/shift.sdc HOP_CORNER=$(corner) HOP_SPEF=$(HOP_DIR)/$(corner).spef \
+		PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TECH_LEF=$(TECH_LEF) \
+		$(PNR_RUN) flow/hop_timing.tcl > $(HOP_DIR)/$(corner).log &&) true
+	grep -h '^HOP' $(HOP_DIR)/*.log | tee $(HOP_DIR)/hop_timing.txt
 
 # Sign-off
 # The whole chip is built anew from the sources, then judged. Partial runs
