@@ -31,7 +31,10 @@ module host_driver (
   // read in the middle of the cycle before, where neither moves.
   always @(posedge host_clk) begin
     last_edge = $realtime;
+    if (!host_valid && host_rst_n === 1'b1)
+      host_idle_edges++;
     if (host_valid && ready_sample === 1'b1 && host_rst_n === 1'b1) begin
+      host_accept_ns.push_back($realtime);
       word[8 * host_word_bytes +: 8] = host_bytes.pop_front();
       host_word_bytes++;
       if (host_word_bytes == 4) begin

@@ -32,6 +32,7 @@ module tcon_tb;
   localparam realtime CORE_PERIOD = 11.765;
   localparam realtime CORE_HIGH = 5.882;
   localparam realtime HOST_PERIOD = 20.0;
+  localparam realtime HOST_FIRST_EDGE = 4.3;
 
   realtime core_period = CORE_PERIOD;
   string test_name = "";
@@ -121,7 +122,7 @@ module tcon_tb;
   end
 
   initial begin
-    #4.3;
+    #(HOST_FIRST_EDGE);
     forever begin
       host_clk = 1'b1;
       #(HOST_PERIOD / 2);
@@ -430,24 +431,100 @@ module tcon_tb;
     finish_run(5);
   endtask
 
-  // 32 overlapping windows that give every pixel the color it left
+  // Virus sets
+  // Every window of a set gives the color that the pixel left, so every pixel
+  // reverses in every frame. The fill tiles overlap their neighbours by four
+  // pairs and four rows, and the image windows run down the east edge over the
+  // tiles' last two pairs and over each other by two rows. Each window keeps
+  // pixels that no other window of its set covers, so that a window missing
+  // from a frame shows in the levels.
+  localparam int VIRUS_IMAGES = 4;
+  localparam int VIRUS_TILE_COLUMNS = 6;
+  localparam int VIRUS_IMAGE_PAIR0 = 121;
+  localparam int VIRUS_IMAGE_ROWS = (ROWS + 2 * (VIRUS_IMAGES - 1)) / VIRUS_IMAGES;
+  localparam int VIRUS_IMAGE_WORDS = (2 * (PAIRS_PER_ROW - VIRUS_IMAGE_PAIR0) * VIRUS_IMAGE_ROWS + 7) / 8;
+  localparam int VIRUS_TAIL_WORDS = VIRUS_IMAGES * (2 + VIRUS_IMAGE_WORDS);
+
+  // The ring space of the active set's image windows is released only when
+  // its frame ends, so those image words and the whole of the next set must
+  // fit in the ring together. The images go last in each set, and a set is
+  // sized so that both take 496 words, eight below the 504 at which
+  // host_ready falls. The link then takes one set in a burst at each frame
+  // start and waits on host_ready for the rest of the frame.
+  localparam int VIRUS_SET_WORDS = RING_WORDS - 16 - VIRUS_TAIL_WORDS;
+
   function automatic void add_virus_set(ref logic [31:0] w[$], input int color);
     logic [3:0] nibbles[$];
-    int image = 0;
-    for (int k = 0; k < 24; k++) begin
-      add_fill(w, color, 0, 124, 5 * k, 5 * k + 6 > ROWS - 1 ? ROWS - 1 : 5 * k + 6);
-      if (k % 3 == 2) begin
-        nibbles.delete();
-        for (int i = 0; i < 96; i++)
-          nibbles.push_back(4'(color));
-        add_image(w, 15 * image, 15 * image + 7, 15 * image, 15 * image + 5, nibbles);
-        image++;
-      end
+    int tiles = WINDOW_COUNT - VIRUS_IMAGES;
+    int tile_rows = tiles / VIRUS_TILE_COLUMNS;
+    int column_pitch = (VIRUS_IMAGE_PAIR0 + 2) / VIRUS_TILE_COLUMNS;
+    int row_pitch = ROWS / tile_rows;
+    int head = VIRUS_SET_WORDS - VIRUS_TAIL_WORDS;
+    int start = w.size();
+
+    if (tiles % VIRUS_TILE_COLUMNS != 0 || 2 * tiles > head)
+      fail($sformatf("bench: no virus set of %0d fill tiles in %0d words", tiles, head));
+
+    // Fill tiles, with random reserved words between them
+    for (int k = 0; k < tiles; k++) begin
+      int pair0 = column_pitch * (k % VIRUS_TILE_COLUMNS);
+      int row0 = row_pitch * (k / VIRUS_TILE_COLUMNS);
+      add_fill(w, color, pair0, pair0 + column_pitch + 3 > VIRUS_IMAGE_PAIR0 + 1 ? VIRUS_IMAGE_PAIR0 + 1
+               : pair0 + column_pitch + 3, row0, row0 + row_pitch + 3 > ROWS - 1 ? ROWS - 1 : row0 + row_pitch + 3);
+      while (w.size() - start < head * (k + 1) / tiles)
+        w.push_back({4'(random_range(0, 1) ? 0 : random_range(5, 15)), 28'(random_word())});
     end
+
+    // Image windows, whose nibbles carry a random bit 3, which is ignored
+    for (int i = 0; i < VIRUS_IMAGES; i++) begin
+      int row0 = (VIRUS_IMAGE_ROWS - 2) * i;
+      int row1 = row0 + VIRUS_IMAGE_ROWS - 1 > ROWS - 1 ? ROWS - 1 : row0 + VIRUS_IMAGE_ROWS - 1;
+      nibbles.delete();
+      for (int n = 0; n < 2 * (PAIRS_PER_ROW - VIRUS_IMAGE_PAIR0) * (row1 - row0 + 1); n++)
+        nibbles.push_back({1'(random_word() % 2), 3'(color)});
+      add_image(w, VIRUS_IMAGE_PAIR0, PAIRS_PER_ROW - 1, row0, row1, nibbles);
+    end
+    if (w.size() - start != VIRUS_SET_WORDS)
+      fail($sformatf("bench: virus set of %0d words, planned %0d", w.size() - start, VIRUS_SET_WORDS));
+  endfunction
+
+  // Pixels that did not reverse in the last frame. A reversal swaps source and
+  // target and restarts the phase, which the drive then moves on to 1.
+  function automatic int unreversed(ref pixel_t previous[PIXELS]);
+    tcon_frame_model m = tracker.model();
+    int count = 0;
+    for (int i = 0; i < PIXELS; i++)
+      if (!(m.pixel[i].in_transition && m.pixel[i].phase == 1 && m.pixel[i].source == previous[i].target
+            && m.pixel[i].target == previous[i].source))
+        count++;
+    return count;
+  endfunction
+
+  // Rising host_clk edges from from_ns to to_ns, counted in ps from the
+  // clock's constants
+  function automatic longint host_edges(realtime from_ns, realtime to_ns);
+    longint first = longint'(HOST_FIRST_EDGE * 1000.0);
+    longint period = longint'(HOST_PERIOD * 1000.0);
+    longint from_ps = longint'(from_ns * 1000.0) - first;
+    longint to_ps = longint'(to_ns * 1000.0) - first;
+    return to_ps / period - (from_ps + period - 1) / period + 1;
+  endfunction
+
+  function automatic longint bytes_accepted(realtime from_ns, realtime to_ns);
+    longint count = 0;
+    foreach (host_accept_ns[i])
+      if (host_accept_ns[i] >= from_ns && host_accept_ns[i] <= to_ns)
+        count++;
+    return count;
   endfunction
 
   task automatic test_virus();
     logic [31:0] w[$];
+    pixel_t previous[PIXELS];
+    longint idle_edges;
+    longint link_bytes;
+    longint link_cycles;
+    int count;
     int first;
 
     power_on(0);
@@ -457,21 +534,38 @@ module tcon_tb;
     wait_frame_start();
     first = frames_started;
 
-    for (int frame = 0; frame < 2; frame++) begin
-      w.delete();
-      add_virus_set(w, frame % 2 == 0 ? 0 : 1);
-      for (int i = 0; i < 40; i++)
-        w.push_back({4'(i % 2 == 0 ? 0 : 5 + i % 11), 28'(random_word())});
-      wait_cycles(100);
-      send(w);
-      wait_frame_start();
-      if (host_busy())
-        fail("virus traffic not sent within the frame");
+    // Six sets queued at once, so that a byte waits at every host_clk edge.
+    // The first set takes the frame after the one that sets every pixel
+    // moving. That frame starts with the ring already full and releases
+    // nothing, so the link waits through all of it, and the power window
+    // takes the two frames after it.
+    w.delete();
+    for (int set = 0; set < 6; set++)
+      add_virus_set(w, set % 2 == 0 ? 0 : 1);
+    send(w);
+    wait_host_cycles(2);
+    idle_edges = host_idle_edges;
+
+    // Every pixel reverses in every frame
+    wait_frames_done(first);
+    for (int frame = 1; frame <= 3; frame++) begin
+      previous = tracker.model().pixel;
+      wait_frames_done(first + frame);
+      count = unreversed(previous);
+      require(count == 0, $sformatf("every pixel reversed in virus frame %0d (%0d did not)", frame, count));
     end
-    wait_frames_done(first + 2);
-    require(model_pixel(60, 100).source == 0 && model_pixel(60, 100).target == 1, "pixels reversed twice");
-    power_window_frames(first, first + 1, "the two virus frames");
-    finish_run(3);
+    require(host_busy() && host_idle_edges == idle_edges, "a byte offered at every host_clk edge of the virus frames");
+
+    // Link duty over the power window
+    power_window_frames(first + 1, first + 2, "two virus frames with a byte offered at every host_clk edge");
+    if (frame_end_ns.size() > first + 2) begin
+      link_bytes = bytes_accepted(frame_begin_ns[first + 1], frame_end_ns[first + 2]);
+      link_cycles = host_edges(frame_begin_ns[first + 1], frame_end_ns[first + 2]);
+      $display("FIGURE virus_link_bytes %0d", link_bytes);
+      $display("FIGURE virus_link_cycles %0d", link_cycles);
+      note($sformatf("link duty %0.1f%% over the power window", 100.0 * link_bytes / link_cycles));
+    end
+    finish_run(4);
   endtask
 
   function automatic int due_pixels();
@@ -965,9 +1059,48 @@ module tcon_tb;
     finish_run(67);
   endtask
 
+  // Windows that the parser took from the packets since event `from`
+  function automatic void windows_since(int from, ref tcon_window list[$]);
+    list.delete();
+    for (int i = from; i < tracker.events.size(); i++)
+      if (tracker.events[i].kind == EV_WINDOW)
+        list.push_back(tracker.events[i].window);
+  endfunction
+
+  // Pixels whose levels differ between two active sets run from one state
+  function automatic int level_difference(tcon_frame_model start, tcon_window a[$], tcon_window b[$]);
+    tcon_frame_model x = start.copy();
+    tcon_frame_model y = start.copy();
+    int count = 0;
+    x.run_frame(a);
+    y.run_frame(b);
+    for (int i = 0; i < PIXELS; i++)
+      if (x.level[i] !== y.level[i])
+        count++;
+    return count;
+  endfunction
+
+  // Pixels whose target in the last frame differs from what the set gives
+  function automatic int given_difference(tcon_window windows[$]);
+    tcon_frame_model trial = tracker.model().copy();
+    int count = 0;
+    trial.paint(windows);
+    for (int i = 0; i < PIXELS; i++)
+      if (trial.given[i] !== tracker.model().given[i])
+        count++;
+    return count;
+  endfunction
+
   task automatic test_images();
     logic [31:0] w[$];
     logic [3:0] nibbles[$];
+    tcon_window batch[$];
+    tcon_window later[$];
+    tcon_frame_model start;
+    int surplus = 8;
+    int pitch = (ROWS - 2) / (WINDOW_COUNT / 4);
+    int mark;
+    int count;
     int first;
     int truncated;
     int others;
@@ -1011,50 +1144,67 @@ module tcon_tb;
           truncated++;
     require(truncated > 0 && others == 0, "packet after the oversize window applied");
 
-    // 40 windows in one frame's time, 32 of them overlapping in a grid of 4 by
-    // 8 and 8 in a row. The first 32 take the next frame and the other 8 the
-    // frame after it. One small window starts at pair 0 below row 0, so that
-    // no window of the first frame covers pair (0, 0).
+    // A full staged set and 8 more in one frame's time: WINDOW_COUNT windows
+    // overlapping in a grid of 4 columns, then 8 in a row. The full set takes
+    // the next frame and the 8 the frame after it. One small window starts at
+    // pair 0 below row 0, so that no window of the first frame covers pair
+    // (0, 0), and the last window of the full set gives the last pair a color
+    // that it can start.
     w.delete();
-    for (int k = 0; k < 40; k++) begin
+    mark = tracker.events.size();
+    for (int k = 0; k < WINDOW_COUNT + surplus; k++) begin
       int pair0 = 31 * (k % 4);
-      int row0 = 1 + 15 * (k / 4);
+      int row0 = 1 + pitch * (k / 4);
+      int j = k - WINDOW_COUNT;
       if (k == 17)
         add_fill(w, (3 * k + 1) % 7, 0, 2, 5, 8);
-      else if (k < 32)
-        add_fill(w, (3 * k + 1) % 7, pair0, pair0 + 34 > 124 ? 124 : pair0 + 34, row0,
-                 row0 + 17 > ROWS - 1 ? ROWS - 1 : row0 + 17);
+      else if (k < WINDOW_COUNT)
+        add_fill(w, k == WINDOW_COUNT - 1 ? 3 : (3 * k + 1) % 7, pair0, pair0 + 34 > 124 ? 124 : pair0 + 34, row0,
+                 row0 + pitch + 2 > ROWS - 1 ? ROWS - 1 : row0 + pitch + 2);
       else
-        add_fill(w, (k + 2) % 6, 15 * (k - 32) + 2, 15 * (k - 32) + 19 > 124 ? 124 : 15 * (k - 32) + 19, 62, 69);
+        add_fill(w, j % 6, 15 * j + 2, 15 * j + 19 > 124 ? 124 : 15 * j + 19, 62, 69);
     end
     wait_cycles(200);
     send_wait(w);
     first = frames_started + 1;
+    windows_since(mark, batch);
+    require_setup(batch.size() == WINDOW_COUNT + surplus, "every window of the full set and the surplus parsed");
 
-    // 24 more while that frame runs, behind the 8 left over. Nops put the
-    // image's first target word on a ring address with bit 2 set, counting
-    // from the clear at power-on.
+    // WINDOW_COUNT - 8 more while that frame runs, behind the 8 left over.
+    // Nops put the image's first target word on a ring address with bit 2
+    // set, counting from the clear at power-on.
     w.delete();
     while (((host_words_accepted + w.size() + 2) & 4) == 0)
       w.push_back({PKT_NOP, 28'd0});
     random_nibbles(nibbles, 160, 0, 7);
     add_image(w, 40, 49, 74, 81, nibbles);
-    for (int k = 1; k < 24; k++) begin
+    for (int k = 1; k < WINDOW_COUNT - surplus; k++) begin
       if (k == 9)
         add_fill(w, 2, 0, 1, 0, 1);
-      else if (k == 23)
+      else if (k == WINDOW_COUNT - surplus - 1)
         add_fill(w, 0, 118, 124, 116, 121);
       else
         add_fill(w, (3 * k) % 8, (5 * k) % 100, (5 * k) % 100 + 20, 84 + 3 * (k % 8), 89 + 3 * (k % 8));
     end
+    mark = tracker.events.size();
     send_next_frame(w);
+    windows_since(mark, later);
+    require_setup(later.size() == WINDOW_COUNT - surplus, "every window sent during the full set's frame parsed");
+
+    // One window fewer or more in the full set's frame would change its levels
+    require_setup(frames_done == first - 1, "the state before the full set's frame");
+    start = tracker.model().copy();
+    require(level_difference(start, batch[0:WINDOW_COUNT - 2], batch[0:WINDOW_COUNT - 1]) > 0
+            && level_difference(start, batch[0:WINDOW_COUNT - 1], batch[0:WINDOW_COUNT]) > 0,
+            "the last window of the full set and the first one over it each show in the levels");
+
     wait_frames_done(first);
-    require(tracker.model().given[pixel_index(40, 10)] == 4 && tracker.model().given[pixel_index(6, 2)] == 3
-            && tracker.model().given[0] == NO_TARGET, "first 32 windows applied");
+    count = given_difference(batch[0:WINDOW_COUNT - 1]);
+    require(count == 0, $sformatf("exactly the first %0d windows applied (%0d pixels differ)", WINDOW_COUNT, count));
     wait_frames_done(first + 1);
-    require(tracker.model().given[0] == 2 && tracker.model().given[pixel_index(65, 240)] == 5
-            && tracker.model().given[pixel_index(74, 80)] == (nibbles[0] < 6 ? nibbles[0] : NO_TARGET),
-            "8 windows left over and 24 more applied");
+    count = given_difference({batch[WINDOW_COUNT:$], later});
+    require(count == 0, $sformatf("the %0d windows left over and %0d more applied in the next frame (%0d pixels differ)",
+                                  surplus, later.size(), count));
     require(model_pixel(0, 0).in_transition && model_pixel(0, 0).target == 2
             && model_pixel(ROWS - 1, COLUMNS - 1).source == 3 && model_pixel(ROWS - 1, COLUMNS - 1).target == 0,
             "first and last pairs took both sets");

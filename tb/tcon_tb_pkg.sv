@@ -7,6 +7,7 @@ package tcon_tb_pkg;
 
   localparam int FRAME_CYCLES = 15250;
   localparam int ROW_CYCLES = 125;
+  localparam int RING_WORDS = 512;
 
   // Bounds on the chip's timing that the interface leaves open, in core cycles.
   // A window is taken as staged within STAGE_MAX cycles of its last byte, and a
@@ -37,6 +38,11 @@ package tcon_tb_pkg;
   int host_gap_percent = 0;
   int host_word_bytes = 0;
   longint host_words_accepted = 0;
+
+  // Link activity: the time of every byte taken, and the host_clk edges out
+  // of reset at which no byte was offered
+  realtime host_accept_ns[$];
+  longint host_idle_edges = 0;
 
   function automatic void host_queue(logic [31:0] words[$]);
     foreach (words[i])

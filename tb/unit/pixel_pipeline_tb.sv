@@ -86,12 +86,14 @@ module pixel_pipeline_tb #(
         .bank_bist_ren     (1'b0),
         .bank_bist_addr    (11'd0),
         .bank_bist_din     (64'd0),
+        .bank_bist_capture (8'd0),
         .bank_dout         (bank_dout),
         .wave_bist_men     (2'd0),
         .wave_bist_wen     (1'b0),
         .wave_bist_ren     (1'b0),
         .wave_bist_addr    (9'd0),
         .wave_bist_din     (64'd0),
+        .wave_bist_capture (1'b0),
         .wave_dout         (wave_dout)
     );
 
@@ -864,10 +866,10 @@ module pixel_pipeline_tb #(
               "first or last pair took another frame's window");
 
         // Overlapping windows with keep nibbles, four frames back to back.
-        // The ring space of all four rounds stays below 512 words.
+        // The ring space of all four rounds stays within 512 words.
         for (int round = 0; round < 4; round++) begin
             for (int k = 0; k < WINDOW_COUNT; k++) begin
-                offer(k % 4 == 0 ? random_rect_image(15, 4) : random_rect_fill($urandom % 8));
+                offer(k % 4 == 0 ? random_rect_image(512 / WINDOW_COUNT, 4) : random_rect_fill($urandom % 8));
             end
             wait_seq(2000);
         end
