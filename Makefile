@@ -116,6 +116,7 @@ handoff: gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	cp $(PLACE_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_NAME).scan_chains.txt
 	for mode in func shift bist; do cp constraints/$$mode.sdc $(HANDOFF_DIR)/$(DESIGN_NAME).$$mode.sdc; done
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEW_SDC)
 	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
