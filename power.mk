@@ -81,3 +81,14 @@ feed-points-fails: feed-points
 	! FEED_DEF=$(POWER_DIR)/bad/no_strap.def FEED_FILE=$(POWER_DIR)/bad/feed_points.tsv $(FEED_POINTS) \
 		> $(POWER_DIR)/bad/no_strap.log 2>&1
 	grep 'FLW-0981.*u_pad_vdd_north_0' $(POWER_DIR)/bad/no_strap.log
+
+# Hot spots of the virus and BIST runs' drop, what sits under each, and a
+# map of each rail
+IR_RECORD_RUNS := virus bist
+
+.PHONY: ir-record
+
+ir-record:
+	mkdir -p $(POWER_DIR)/ir_maps
+	python3 -B power/ir_hotspots.py $(foreach run,$(IR_RECORD_RUNS),$(POWER_DIR)/$(run)/ir) --def $(FINAL_DEF) \
+		--lef $(LEF_FILES) --maps $(POWER_DIR)/ir_maps --output $(POWER_DIR)/ir_hotspots.txt
