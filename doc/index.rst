@@ -11,3 +11,4 @@ label, built as one IHP SG13G2 chip with 11 SRAM macros and 61 pads.
    interface
    integration
    design_review
+   handoff
