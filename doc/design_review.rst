@@ -7,7 +7,9 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each finding below is a fault shown by a failing case,
 and each was fixed in the plan before any RTL was written. The fixed plan is
 the one described in :doc:`specification`. DR-10 to DR-15 were found when the
-fixed plan was worked through a second time.
+fixed plan was worked through a second time, and DR-16 to DR-19 by reading the
+signed-off 32-window chip of run 012 and its sources. Those four re-opened the
+RTL freeze once, and the RTL was frozen again at commit 6007640.
 
 The budgets that were recomputed and held are the 61 pads, the 4.38 mm2 of
 macros in a 3.1 mm core at 52% utilization with 40 um halos, the SRAMs' clock
@@ -110,8 +112,9 @@ The two assertions named below are checked in every run.
        other four, then both tables and the ring), 46,080 cycles of March C-.
      - Power runs: the power of every bench run, with the virus highest, and
        IR analysed once on the ``bist`` run's activity.
-     - open: the BIST run draws 69.8 mW and the virus run 49.5 mW from the
-       core supply (run 012); IR under the BIST activity passes
+     - closed by DR-17: the virus run draws 51.2 mW and the BIST run 47.2 mW
+       from the core supply (run 013, 69.8 against 49.5 mW in run 012); IR
+       under the BIST activity passes
    * - DR-7
      - The gate-control outputs leave about 1.5 ns from the clock pad to
        their registers. With ``core_clk`` in the middle of the west side and
@@ -215,3 +218,68 @@ The two assertions named below are checked in every run.
      - The panel monitor of every bench run checks the first edge of each
        burst.
      - closed, the named runs pass
+   * - DR-16
+     - The standard-cell count had fallen from 29,299 at the first synthesis
+       to 26,318 (run 012), 12% under the planned 30,000. The requirements
+       accept 24 to 40 windows after trial synthesis, and 40 gives the
+       nearest count. The wider match then becomes the longest path into
+       each lane's merge: with a plain priority chain over 40 slots the
+       newest select was the worst internal path at placement, +0.68 ns.
+     - moderate
+     - ``WINDOW_COUNT`` is 40 in the RTL, the model and both specifications.
+       The newest select works in groups of eight slots with a priority over
+       the groups, and its path at placement rose to +1.14 ns. The capacity
+       case of the bench fills all 40 slots and then overflows.
+     - ``images`` (48 windows in one frame's time, exactly the first 40
+       applied), the unit bench of ``pixel_pipeline`` at 40 slots; run 013
+       (28,464 cells at synthesis, routed setup +0.984 ns)
+     - closed, the named runs pass
+   * - DR-17
+     - BIST drew the most power because every functional clock gate's enable
+       took ``test_mode``, so the whole pipeline ran during BIST: 33.61 mW of
+       standard cells against the workload's 32.34 mW, and 10.69 mW of clock
+       (run 012). No test needed those clocks, as a surviving mutant showed.
+     - serious
+     - The functional gates no longer take ``test_mode``. Each state bank and
+       waveform table has a gate of its own on its output register, which
+       opens with its column's or the lanes' gate in the functional mode and,
+       in BIST, only at the edge that takes a read word, on the controller's
+       request.
+     - ``bist`` (46,087 cycles, March C- unchanged), the unit bench of
+       ``mbist``, which fails when a request misses a read's delivery cycle;
+       power of the ``bist`` run, 47.2 mW from the core supply with 11.2 mW
+       in standard cells and 4.0 mW of clock (run 013)
+     - closed, the named runs pass
+   * - DR-18
+     - The power-virus run sent about 224 words a frame, some 18 us of link
+       time in a frame of about 180 us, although the requirements run the
+       host link at full rate. The ``images`` run drew more standard-cell
+       power than the virus (34.95 against 32.07 mW, run 012).
+     - moderate
+     - The virus queues six sets of 40 overlapping windows at once, so a byte
+       is offered at every ``host_clk`` edge and the link is paced by
+       ``host_ready`` alone. Every pixel reverses in every frame. The run
+       prints the bytes accepted and the ``host_clk`` cycles of its power
+       window.
+     - ``virus``: 2,845 bytes in 17,906 cycles, a duty of 15.9%, since image
+       words free their ring space only when their frame ends (DR-1); power
+       of every bench run
+     - closed for the link. The ``images`` run still draws more
+       standard-cell power than the virus (36.1 against 33.7 mW, run 013),
+       while the virus draws the most from the core supply.
+   * - DR-19
+     - In scan shift ``constraints/shift.sdc`` treated ``core_clk`` and
+       ``host_clk`` as unrelated, dropped hold between them and bounded
+       setup without clock latency. Chain 0's hop from ``host_clk`` to
+       ``core_clk`` registers through its lockup latch then had no hold
+       check, and its setup ignored the two trees' insertion delays.
+     - serious
+     - Both shift clocks have the same waveform, since the tester drives
+       both pads from one 20 MHz clock, and the hop is timed for setup and
+       hold with propagated clocks at every corner. Exceptions remain only on
+       the D pins of the synchronizers' first stages, which take their scan
+       input while shifting.
+     - ``make hop-timing`` and the sign-off's timing in shift mode: hop
+       setup +23.53 ns and hold +24.22 ns at the slow corner, and +0.157 ns
+       of hold into the latch at the fast corner (run 013)
+     - closed, the timing passes at every corner

@@ -128,3 +128,21 @@ unless the record says sign-off.
      - 1 track on 1 gcell edge over the adjusted capacity, with free tracks
      - 0 router markers, 0 sign-off DRC markers
      - 744,134 um2, 52.1%
+   * - :doc:`013_forty_windows`
+     - 2350f13
+     - routed at 40 windows on the 3,880 um die, sign-off timing and layout checks
+     - +0.909 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 2 tracks on 2 gcell edges of Metal3
+     - 0 router markers, sign-off DRC not run
+     - 801,676 um2, 51.9%
+   * - :doc:`ir_record`
+     - 646683f
+     - IR hot spots of runs 010, 012 and 013
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
