@@ -75,6 +75,154 @@ package tcon_tb_pkg;
     $display("[%0d] %s", core_cycle, message);
   endfunction
 
+  // Clock gates and macro ports
+  // Probes bound into the kit's clock gate cell and into the macros count
+  // what they see here. Each probe finds its place from its instance path,
+  // which reads the same in the RTL and in a flat netlist.
+  localparam int GATE_BANK_READ = 0;
+  localparam int GATE_WAVE_READ = 8;
+  localparam int GATE_WEST = 10;
+  localparam int GATE_EAST = 11;
+  localparam int GATE_LANES = 12;
+  localparam int GATE_MATCH = 13;
+  localparam int GATE_ACTIVE = 14;
+  localparam int GATE_ROW = 15;
+  localparam int GATE_BIST = 16;
+  localparam int GATE_COUNT = 17;
+
+  localparam int MACRO_BANK = 0;
+  localparam int MACRO_WAVE = 8;
+  localparam int MACRO_RING_WRITE = 10;
+  localparam int MACRO_RING_READ = 11;
+  localparam int MACRO_PORTS = 12;
+
+  string gate_names[GATE_COUNT] = '{
+      "bank 0 output register", "bank 1 output register", "bank 2 output register", "bank 3 output register",
+      "bank 4 output register", "bank 5 output register", "bank 6 output register", "bank 7 output register",
+      "table 0 output register", "table 1 output register", "west column", "east column", "lanes",
+      "match", "active set", "row output", "BIST controller"};
+  int gate_probes[GATE_COUNT] = '{default: 0};
+  longint gate_pulses[GATE_COUNT] = '{default: 0};
+  int macro_probes[MACRO_PORTS] = '{default: 0};
+  longint macro_clock_pulses[MACRO_PORTS] = '{default: 0};
+  longint bist_enables[MACRO_PORTS] = '{default: 0};
+  longint bist_reads[MACRO_PORTS] = '{default: 0};
+
+  // Ring write address expected next, -1 until the first power-on reset has
+  // acted
+  int ring_write_next = -1;
+  longint ring_writes = 0;
+
+  // Checks made by the gate monitor, for the tests' own requirements
+  longint reset_cycles_checked = 0;
+  longint bist_cycles_checked = 0;
+  longint idle_cycles_checked = 0;
+  int frames_gates_checked = 0;
+  int bist_runs_checked = 0;
+
+  function automatic string plain_path(string path);
+    string name = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] != 8'h5c && path[i] != 8'h20)
+        name = {name, path.substr(i, i)};
+    return name;
+  endfunction
+
+  function automatic int find_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return i;
+    return -1;
+  endfunction
+
+  // The digit that follows prefix in name, or -1
+  function automatic int unit_number(string name, string prefix);
+    int at = find_text(name, prefix);
+    if (at < 0)
+      return -1;
+    at += prefix.len();
+    if (at >= name.len() || name[at] < "0" || name[at] > "9")
+      return -1;
+    return name[at] - "0";
+  endfunction
+
+  function automatic int gate_index(string name);
+    int unit;
+    if (find_text(name, "u_read_gate") >= 0) begin
+      unit = unit_number(name, "g_bank[");
+      if (unit >= 0)
+        return GATE_BANK_READ + unit;
+      unit = unit_number(name, "u_wave_");
+      if (unit >= 0 && unit < 2)
+        return GATE_WAVE_READ + unit;
+      return -1;
+    end
+    if (find_text(name, "u_banks.u_gate_west") >= 0)
+      return GATE_WEST;
+    if (find_text(name, "u_banks.u_gate_east") >= 0)
+      return GATE_EAST;
+    if (find_text(name, "u_datapath.u_gate_lanes") >= 0)
+      return GATE_LANES;
+    if (find_text(name, "u_pipeline.u_match_gate") >= 0)
+      return GATE_MATCH;
+    if (find_text(name, "u_windows.u_active_gate") >= 0)
+      return GATE_ACTIVE;
+    if (find_text(name, "u_row_output.u_buffer_gate") >= 0)
+      return GATE_ROW;
+    if (find_text(name, "u_mbist.u_gate") >= 0)
+      return GATE_BIST;
+    return -1;
+  endfunction
+
+  function automatic int macro_index(string name);
+    int unit = unit_number(name, "g_bank[");
+    if (unit >= 0)
+      return MACRO_BANK + unit;
+    unit = unit_number(name, "u_wave_");
+    if (unit >= 0 && unit < 2)
+      return MACRO_WAVE + unit;
+    if (find_text(name, "u_ring.u_macro") >= 0)
+      return MACRO_RING_WRITE;
+    return -1;
+  endfunction
+
+  function automatic int register_gate(string path);
+    string name = plain_path(path);
+    int index = gate_index(name);
+    if (index < 0) begin
+      fail($sformatf("bench: clock gate %s is none of the gates the bench knows", name));
+      return -1;
+    end
+    gate_probes[index]++;
+    return index;
+  endfunction
+
+  function automatic int register_macro(string path);
+    string name = plain_path(path);
+    int index = macro_index(name);
+    if (index < 0) begin
+      fail($sformatf("bench: macro %s is none of the macros the bench knows", name));
+      return -1;
+    end
+    macro_probes[index]++;
+    if (index == MACRO_RING_WRITE)
+      macro_probes[MACRO_RING_READ]++;
+    return index;
+  endfunction
+
+  // The write pointer moves by one word at each write, and only a power-on
+  // reset clears it
+  function automatic void ring_write(logic [8:0] address);
+    if (ring_write_next < 0)
+      return;
+    if ($isunknown(address))
+      fail($sformatf("ring write %0d at address %b", ring_writes, address));
+    else if (address != ring_write_next)
+      fail($sformatf("ring write %0d at address %0d, expected %0d", ring_writes, address, ring_write_next));
+    ring_write_next = (int'(address) + 1) % RING_WORDS;
+    ring_writes++;
+  endfunction
+
   // Repeatable random numbers, the same in every simulator
   int unsigned random_state = 32'h1234_5678;
 
