@@ -446,12 +446,15 @@ Clock gating
 Clock gates sit at the head of each unit group, next to its loads, not at the
 root: one for each bank column's registers and macro clocks, one for the
 waveform tables and lanes, one for the window table's match stages, and one for
-``row_output``. ``frame_scheduler`` opens them a few cycles before a frame or
-clearing pass and closes them a few cycles after. The window table's active
-set loads only at a frame's pair 0, so its fields sit behind a gate of their
-own instead of a hold multiplexer on every bit. All gates are open while the
-core is in reset, so every register behind them takes its reset value, and the
-gates' test enable is ``scan_en``, so every register shifts in scan.
+``row_output``. ``frame_scheduler`` opens the column, lanes and row-output
+gates a few cycles before a frame or clearing pass and closes them a few
+cycles after. The match gate opens for frames, and for each staging write or
+drop, since the staged set lives on its clock. The window table's active set
+loads only at a frame's pair 0, so its fields sit behind a gate of their own
+instead of a hold multiplexer on every bit. That gate opens only then, since
+its registers have no reset value. Every other gate is open while the core is
+in reset, so every register behind it takes its reset value. The gates' test
+enable is ``scan_en``, so every register shifts in scan.
 
 The functional gates do not take ``test_mode``. In BIST the macros run from
 the free core clock at their BIST clock pins, and the only functional registers
@@ -459,8 +462,9 @@ that BIST needs are the output registers at the macros. Each state bank and
 each waveform table therefore has a gate of its own on its output register. In
 the functional mode it opens together with its column's gate (or the lanes'
 gate), and in BIST it opens only at the edge that takes a read word from its
-macro, on the BIST controller's request. The controller itself sits behind a
-gate that is open in test mode and for a few cycles after it.
+macro, on the BIST controller's request. A reset starts the clearing pass in
+every mode, so after a reset in test mode the column and lanes gates, and the
+output-register gates with them, run for the clearing pass before BIST starts.
 
 The memory BIST controller has a gate of its own, opened by ``test_mode``
 and for six cycles after it falls: in the functional mode the controller has
