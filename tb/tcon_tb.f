@@ -1,6 +1,5 @@
 model/tcon_model_pkg.sv
 tb/tcon_tb_pkg.sv
-tb/chip_probes.sv
 tb/host_driver.sv
 tb/panel_monitor.sv
 tb/tcon_tb.sv
