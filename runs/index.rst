@@ -6,7 +6,7 @@ slow corner for setup and the fast corner for hold, in the flow's own view
 unless the record says sign-off.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``--record`` (``make signoff``), and it holds the figures of run 012.
+``--record`` (``make signoff``), and it holds the figures of run 014.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +137,15 @@ unless the record says sign-off.
      - 2 tracks on 2 gcell edges of Metal3
      - 0 router markers, sign-off DRC not run
      - 801,676 um2, 51.9%
+   * - :doc:`014_closing_signoff`
+     - 1a5db4f
+     - make signoff from a clean clone, sealed and filled: SIGNOFF PASS, own checks pass
+     - +0.909 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 2 tracks on 2 gcell edges of Metal3
+     - 0 router markers, 0 sign-off DRC markers
+     - 801,693 um2, 51.9%
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013

@@ -112,6 +112,14 @@ fast corner.
          away.
      - +0.984
      - +0.089
+   * - Run 014, the closing run, no change to the chip: ``make signoff`` from
+       a clean clone of commit 1a5db4f rebuilt the layout of run 013 line for
+       line. ``make ir-record`` on its build, 51.2 mW analysed.
+     - 2.704
+     - 2.634
+     - The same six spots as run 013, at the same drops.
+     - +0.909 (sign-off)
+     - +0.072 (sign-off)
 
 Runs 010 and 012 take the IR outputs of ``make power``. Run 013's come from a
 sign-off run of the ir check on the virus run of the build of commit 2350f13,
