@@ -113,7 +113,7 @@ The two assertions named below are checked in every run.
      - Power runs: the power of every bench run, with the virus highest, and
        IR analysed once on the ``bist`` run's activity.
      - closed by DR-17: the virus run draws 51.2 mW and the BIST run 47.2 mW
-       from the core supply (run 013, 69.8 against 49.5 mW in run 012); IR
+       from the core supply (run 014, against 49.5 and 69.8 mW in run 012); IR
        under the BIST activity passes
    * - DR-7
      - The gate-control outputs leave about 1.5 ns from the clock pad to
@@ -248,7 +248,7 @@ The two assertions named below are checked in every run.
      - ``bist`` (46,087 cycles, March C- unchanged), the unit bench of
        ``mbist``, which fails when a request misses a read's delivery cycle;
        power of the ``bist`` run, 47.2 mW from the core supply with 11.2 mW
-       in standard cells and 4.0 mW of clock (run 013)
+       in standard cells and 4.0 mW of clock (runs 013 and 014)
      - closed, the named runs pass
    * - DR-18
      - The power-virus run sent about 224 words a frame, some 18 us of link
@@ -265,7 +265,7 @@ The two assertions named below are checked in every run.
        words free their ring space only when their frame ends (DR-1); power
        of every bench run
      - closed for the link. The ``images`` run still draws more
-       standard-cell power than the virus (36.1 against 33.7 mW, run 013),
+       standard-cell power than the virus (36.1 against 33.7 mW, run 014),
        while the virus draws the most from the core supply.
    * - DR-19
      - In scan shift ``constraints/shift.sdc`` treated ``core_clk`` and
@@ -281,5 +281,5 @@ The two assertions named below are checked in every run.
        input while shifting.
      - ``make hop-timing`` and the sign-off's timing in shift mode: hop
        setup +23.53 ns and hold +24.22 ns at the slow corner, and +0.157 ns
-       of hold into the latch at the fast corner (run 013)
+       of hold into the latch at the fast corner (runs 013 and 014)
      - closed, the timing passes at every corner

@@ -38,19 +38,25 @@ on the board side.
 
    * - Activity
      - Core supply power
-     - I/O supply power
-   * - sustained back-to-back frames
-     - to be measured
-     - to be measured
-   * - idle, ``core_clk`` running
-     - to be measured
-     - to be measured
-   * - power virus
-     - to be measured
-     - to be measured
-   * - memory BIST
-     - to be measured
-     - to be measured
+     - Pad cells
+   * - sustained back-to-back frames (``workload``)
+     - 39.74 mW
+     - 2.12 mW
+   * - idle, ``core_clk`` running (``idle``)
+     - 4.55 mW
+     - 0.04 mW
+   * - power virus (``virus``)
+     - 51.16 mW
+     - 1.97 mW
+   * - memory BIST (``bist``)
+     - 47.24 mW
+     - 0.04 mW
+
+The figures are the power of each bench run over its window of steady
+activity at the typical corner (run 014). Pad cells is the pads' own power by
+their Liberty views, which does not split it between the 1.2 V and 3.3 V
+supplies and leaves out the board's 5 pF loads, so it is no estimate of the
+I/O supply's current.
 
 Clocks
 ------
