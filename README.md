@@ -11,72 +11,75 @@ clocked at 85 MHz.
 ![Routed chip: eight state banks in two paired columns, the waveform tables
 and lanes in the center column, the target ring above the south pads](doc/layout.png)
 
-The routed, sealed and filled chip of commit e696a3e (run 012), 3,860 um
+The routed, sealed and filled chip of commit 1a5db4f (run 014), 3,880 um
 square.
 
-**Status: SIGNOFF PASS.** The whole sign-off (`signoff run`, as `make
-signoff` calls it) of the routed, sealed and filled chip built at commit
-e696a3e passed all 28 checks that apply, DRC and LVS included, in the modes
-func, shift and bist at the slow, typical and fast corners (run 012; its
-figures are in `runs/signoff.csv`). One target of the project's own checks
-is missed: the BIST run, not the power virus, draws the most power. It stands
-in `signoff/pending`. The RTL is frozen (see below).
+**Status: SIGNOFF PASS.** `make signoff`, run as one call from a
+clean clone of commit 1a5db4f, rebuilt the 40-window chip from the sources
+and passed the whole sign-off (`signoff run`) of the routed, sealed and
+filled chip: all 28 checks that apply, DRC and LVS included, in the
+modes func, shift and bist at the slow, typical and fast corners. Its
+figures are in `runs/signoff.csv`, and the project's own checks (`make
+own-checks`) passed on the same build (run 014). No item is pending, so
+`signoff/pending` is gone.
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit be53ce4 (then the last RTL change, the reset
-synchronizer's test-mode multiplexer). From there an RTL change needs a
-reason from a report, a review finding or a failing test. One has been made
-since: commit d18826b puts the memory BIST controller behind a clock gate of
-its own, for the idle-power miss of run 010 (15.1% against 15%); run 012
-measured 13.0% after it. The die outline is frozen
-with it at a 3,860 x 3,860 um square. The routed chip's standard cells take
-0.733 mm2 (scan flops, clock trees, repair buffers, ties and diodes, without
-fillers) and the macros 4.384 mm2, so 52% utilization needs a 9.840 mm2 core,
-a square of 3,137 um. The pad ring (70 um seal-ring offset, 70 um bond pad,
-180 um I/O cell) and the 40 um core ring space take 360 um on each side, which
-gives 3,857 um, rounded up to 3,860 um. The core is 3,139.68 x 3,137.40 um at
-(360.00, 359.10) um, and the routed chip of run 012 fills 52.1% of it.
+The RTL was frozen again at commit 6007640, once four findings on the
+32-window chip of run 012 had been fixed at their causes (DR-16 to DR-19 in
+`doc/design_review.rst`): `WINDOW_COUNT` is 40, the newest select works in
+groups of eight slots, BIST opens only the output-register gates of the
+macros under test, and the shift constraints time the lockup-latch hop. From
+there an RTL change needs a reason from a report, a review finding or a
+failing test. The die outline is frozen with it at a 3,880 x 3,880 um
+square. The routed chip of the frozen RTL takes 0.804 mm2 of standard cells
+(scan flops, clock trees, repair buffers, ties and diodes, without fillers)
+and the macros 4.384 mm2, so 52% utilization needs a 9.977 mm2 core, a square
+of 3,159 um. The pad ring (70 um seal-ring offset, 70 um bond pad, 180 um I/O
+cell) and the 40 um core ring space take 360 um on each side, which gives
+3,879 um, rounded up to 3,880 um. The core is 3,159.84 x 3,160.08 um at
+(360.00, 359.10) um, and the routed chip fills 51.9% of it.
 
 ## Targets and results
 
-Figures come from the commit and run named in each row. The runs are in
-[runs/](runs/index.rst). "Sign-off" is the whole run of `signoff` on the
-chip built at commit e696a3e, with the configuration and bench of commit
-1ce34bf (run 012, `SIGNOFF PASS`); "own checks" are `make own-checks` on the
-same build; "CI" is `make ci` at commit 1ce34bf.
+Figures come from run 014 unless a row says otherwise: `make signoff` from a
+clean clone of commit 1a5db4f ("sign-off" for the `signoff run` inside it,
+"own checks" for `make own-checks` on the same build). The runs are in
+[runs/](runs/index.rst).
 
-| Target | Limit | Measured | Commit, run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 1ce34bf, sign-off bench |
-| Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087, also on both netlists | 1ce34bf, sign-off bench and gatesim |
-| Bench runs | 12 runs, under 40 s together | 12 runs, 25.7 s one after another (the sign-off build of the bench, timed after the run) | 1ce34bf, sign-off |
-| Coverage, lines and branches | at least 90% each | pass, 3 of 3 items | 1ce34bf, sign-off and CI |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 1ce34bf, sign-off and CI |
-| Standard cells at synthesis | about 30,000 (at most 60,000) | 26,318 with 32 windows (26,359 as sign-off counts them) | e696a3e, run 012 |
-| Utilization of the core | 52% planned | 52.1% routed | e696a3e, run 012 |
-| Netlists equal to the RTL | proved | placed netlist (CI) and routed netlist (sign-off equiv and rtl) equivalent | 1ce34bf, e696a3e |
-| Setup and hold, func, shift and bist, slow, typical and fast | closed | closed, 54 of 54 items; +0.932 ns setup, +0.079 ns hold | e696a3e, sign-off |
-| Slew, capacitance, fanout | within limits | pass, 28 of 28 | e696a3e, sign-off |
-| Clock-domain crossings | every crossing synchronized | pass, 8 of 8 | e696a3e, sign-off |
-| core_clk insertion delay from the pad | at most 3.5 ns | 2.610 ns | e696a3e, own checks |
-| Scan shift through every chain, routed netlist | every bit | 7,768 of 7,768 | e696a3e, own checks |
-| Control outputs after reset from all-X | none unknown | 0 of 288,000 samples | e696a3e, own checks |
-| Static IR at 1.25 times the virus power | at most 2% (24 mV) per rail | 2.61 mV VDD, 2.44 mV VSS | e696a3e, own checks |
-| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 3.14 mV VDD, 2.93 mV VSS | e696a3e, own checks |
-| Virus run the highest in power | highest | missed: BIST 69.8 mW, virus 49.5 mW (core supply) | e696a3e, own checks |
-| Idle standard-cell power against the workload's | at most 15% | 13.0% | e696a3e, own checks |
-| Routing, antennas, grid, macros, placement | clean | pass | e696a3e, sign-off |
-| DRC of the GDS | clean | pass, 0 markers counted | e696a3e, sign-off |
-| LVS of the GDS | clean | pass, 207,253 instances and 38,134 nets, no open or short | e696a3e, sign-off |
+| Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | sign-off bench |
+| Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087, also on both netlists | sign-off bench and gatesim |
+| Bench runs | 12 runs, under 40 s together | missed: 12 runs in 45 s (sign-off's Verilator build) | sign-off bench |
+| Coverage, lines and branches | at least 90% each | 99.6% and 99.0% | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off |
+| Standard cells at synthesis | about 30,000 (at most 60,000) | 28,464 with 40 windows (28,505 as sign-off counts them) | synthesis, sign-off size |
+| Die | 3,855 to 3,900 um square (locked goal) | 3,880 um square | sign-off goals |
+| Utilization of the core | 52% planned | 51.9% routed | own checks |
+| Netlists equal to the RTL | proved | synthesized and routed netlists equivalent (equiv, rtl; 6 of 26,895 points by random cycles) | sign-off |
+| Setup and hold, func, shift and bist, slow, typical and fast | closed | closed, 54 of 54 items; +0.909 ns setup, +0.072 ns hold | sign-off |
+| Scan chain 0 hop through its lockup latch, shift | timed at every corner | setup +23.53 ns, hold +0.157 ns (worst over corners) | `make hop-timing` |
+| Slew, capacitance, fanout | within limits | pass, 28 of 28 | sign-off |
+| Clock-domain crossings | every crossing synchronized | pass, 8 of 8 | sign-off |
+| core_clk insertion delay from the pad | at most 3.5 ns | 3.044 ns | own checks |
+| Scan shift through every chain, routed netlist | every bit | 8,412 of 8,412 | own checks |
+| Control outputs after reset from all-X | none unknown | 0 of 288,000 samples | own checks |
+| Power virus the highest-power run | highest | 51.16 mW from the core supply; next `images` 47.53, `bist` 47.24 | own checks |
+| Idle standard-cell power against the workload's | at most 15% | 13.6% | own checks |
+| Static IR at 1.25 times the virus power | at most 2% (24 mV) per rail | 2.704 mV VDD, 2.634 mV VSS | own checks (sign-off ir at 1.0 times: 2.163 / 2.107 mV) |
+| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 2.046 mV VDD, 1.871 mV VSS | own checks |
+| Routing, antennas, grid, macros, placement | clean | pass | sign-off |
+| DRC of the GDS | clean | pass, 0 markers counted, 863 rules and density | sign-off |
+| LVS of the GDS | clean | pass, 221,285 instances, 40,962 nets and 45 ports, no open or short | sign-off |
 
 Sign-off's notes on what it left out: the SRAMs, I/O cells, bond pads and
-I/O fillers are black boxes in DRC and LVS; 801 Pad.fR markers where each
-bond pad meets its I/O cell are not counted; the rtl check holds scan_en at
-0, leaves the scan outputs out, and settles 6 of its 24,972 compare points
-by 20,000 random cycles rather than a proof. The lock check is not
-applicable in a clone outside the project's checkout, so it was run on its
-own at commit 1ce34bf in the checkout, where it passed.
+I/O fillers are black boxes in DRC and LVS; 801 Pad.fR markers where
+each bond pad meets its I/O cell are not counted; the rtl check holds scan_en
+at 0, leaves the scan outputs out, and settles 6 of its 26,895 compare points
+by 20,000 random cycles rather than a proof. The lock check is not applicable
+in a clone outside the project's checkout, so it was run on its own in the
+checkout, where it passed.
 
 ## Building and testing
 
@@ -89,8 +92,8 @@ checks on the RTL; synthesis, floorplan and placement with the floorplan and
 scan checks and a check that each of them fails on a bad input; the
 placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
-the early sign-off of the placed DEF. It passed in 11 minutes at commit
-1ce34bf, from a clean clone with an empty HOME.
+the early sign-off of the placed DEF. It passed in 12 minutes at commit
+f157bf9, from a clean clone with an empty HOME, beside a running sign-off.
 
 Other targets:
 
@@ -98,7 +101,9 @@ Other targets:
 |---|---|
 | `make synth`, `place`, `cts`, `route`, `final` | the flow up to each stage |
 | `make gds` | the merged GDS with seal ring and density fill, and its picture |
-| `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist and SDC by mode |
+| `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist, scan chain order and SDC by mode |
+| `make hop-timing` | setup and hold of scan chain 0's lockup-latch hop at each corner |
+| `make ir-record` | IR hot spots of the virus and BIST runs, with a map of each rail |
 | `make signoff` | a clean rebuild, the whole sign-off with its figures recorded in `runs/signoff.csv`, and the own checks |
 | `make own-checks` | scan, reset, utilization, insertion delay, power and IR checks of the routed chip |
 | `make check-scan` | the scan chains of the routed chip |
@@ -113,50 +118,72 @@ versions and the step that each runs.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review table |
+| `doc/` | specification, interface, integration and hand-off notes, design review table |
 | `rtl/` | the chip's RTL, one module per file |
 | `model/` | reference model |
 | `tb/` | the self-checking chip testbench and its runs |
 | `constraints/` | SDC for the modes func, shift and bist |
 | `flow/` | flow settings and layout scripts |
-| `signoff/` | sign-off configuration, the specification's limits, open items |
-| `runs/` | run table and run records |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `runs/` | run table, run records, IR record with its maps, `signoff.csv` |
 | `tools/` | everything that names the team's tools |
 
 ## Closed
 
 - Specification, interface, integration notes and the design review table
-  (DR-1 to DR-15), each finding with the test or run that covers it.
-- Reference model, full RTL at full size, 11 SRAMs, clock gates and
-  synchronizers behind wrappers, 61 pads; RTL frozen with the outline.
+  (DR-1 to DR-19), each finding with the test or run that covers it.
+- Reference model, full RTL at full size with 40 windows, 11 SRAMs, clock
+  gates and synchronizers behind wrappers, 61 pads; RTL frozen at 6007640
+  with the 3,880 um outline.
 - Self-checking chip testbench, 12 runs, with both figures and the power
-  windows printed.
+  windows printed. The virus offers a byte at every `host_clk` edge under 40
+  overlapping windows, and the capacity case overflows the 40 slots.
+- BIST clocks only the output registers of the macros under test: the BIST
+  run fell from 69.8 to 47.2 mW from the core supply, and the virus
+  run is now the highest (DR-6, DR-17).
+- Shift constraints with both clocks on one tester waveform, and the
+  lockup-latch hop timed for setup and hold at every corner (`make
+  hop-timing`).
 - Constraints by mode, flow to a sealed, filled GDS with scan chains, clock
   trees with the early branch of the north outputs, a timing ECO after
   routing, and CI as above.
-- The whole sign-off of the sealed, filled chip: SIGNOFF PASS (run 012),
-  DRC and LVS included, with the figures recorded.
-- Hand-off views (`make handoff`) of the run 012 build: GDS, LEF, Liberty
-  and SPEF at the slow, typical and fast corners, netlist and SDC of each
-  mode. The kit has one set of extraction rules, so the three SPEF files
-  hold the same extraction.
+- The whole sign-off of the sealed, filled 40-window chip as one `make
+  signoff` call from a clean clone: SIGNOFF PASS (run 014), DRC and LVS
+  included, with the figures recorded.
 - Own checks of the routed chip: scan shift, reset from all-X, utilization,
   insertion delay, power of every run and IR at 1.25 times the power, each
-  seen to fail on bad inputs (`make own-checks`). Idle power is 13.0% of the
-  workload's since the BIST controller's clock gate (run 012).
+  seen to fail on bad inputs (`make own-checks`).
+- IR record of every strap, via and clock-buffer change from run 010 on, with
+  a hot-spot map of each rail (`runs/ir_record.rst`, `make ir-record`).
+- Hand-off views (`make handoff`) of the run 014 build: GDS, LEF, Liberty
+  and SPEF at the slow, typical and fast corners, netlist, scan chain order
+  and SDC of each mode, and the hand-off notes (`doc/handoff.rst`). The kit
+  has one set of extraction rules, so the three SPEF files hold the same
+  extraction.
 
 ## Open
 
-- The BIST run draws more power than the virus run (69.8 against 49.5 mW
-  from the core supply, run 012). BIST runs March C- on four banks at once,
-  which the 50,000-cycle limit needs, and no functional run reaches more
-  than one bank read and one bank write a cycle. IR under the BIST activity
-  was analysed too and passes (3.14 mV at 1.25 times its power).
-- Seven surviving mutants that no bench written from the specification
-  catches (power-only enables, the ring clear's reset term, the BIST bank
-  issue in the tables step, a synchronizer's reset, the scan start
-  condition): listed in the sign-off and CI reports.
+- Seven mutants survive: three in the match stages' clock-gate enable, the
+  ring clear's reset term, the BIST bank issue in the tables step, a
+  synchronizer without reset and the scheduler's scan start condition.
+  Probes on the clock gates and macro ports caught five of them, but the
+  sign-off's design check does not let a bench reach inside the design, so
+  they were taken out again (f157bf9). The synchronizer mutant is
+  equivalent: its reset is always released after the parser's and its value
+  is masked until then. The scan start mutant shows a real gap: windows that
+  arrive during the table scan after a load wait in the parser, which the
+  interface specification does not say, and the reference model stages them.
+- The `images` run draws more standard-cell power than the virus (36.1
+  against 33.7 mW, run 014); the virus leads through its macros, and
+  IR is analysed on the virus and BIST runs only.
+- One hot spot of run 013/014 (VSS, 45 um below `u_wave_1`) has a large clock
+  inverter of the main tree 2 um away and the table's output-register gate at
+  57 um; no strap or driver change has been made for it yet (2.57 mV against
+  the 24 mV limit).
 - Six compare points of the rtl check rest on random cycles rather than a
-  proof (sign-off note, run 012).
-- Window count: 40 windows would come nearer the 30,000-cell estimate (run
-  007); 32 was kept, as the product's function list gives it.
+  proof (sign-off note, run 014).
+- The bench's 12 runs take 45 s together in the sign-off's build, over the
+  40 s that the sign-off asks for (25.7 s in run 012); the larger virus and
+  capacity cases add most of it.
+- Release 1.0 (`signoff run --release` and its README section) is not yet
+  run.
