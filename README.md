@@ -92,8 +92,8 @@ checks on the RTL; synthesis, floorplan and placement with the floorplan and
 scan checks and a check that each of them fails on a bad input; the
 placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
-the early sign-off of the placed DEF. It passed in 12 minutes at commit
-f157bf9, from a clean clone with an empty HOME, beside a running sign-off.
+the early sign-off of the placed DEF. It passed in 13 minutes at commit
+151db1e, from a clean clone with an empty HOME.
 
 Other targets:
 
