@@ -108,3 +108,16 @@ scheme = "other"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["bist", "shift"]
 reason = "with test_mode high the reset pads bypass the synchronizers so that a shift never resets part of a chain; the tester changes them only while both clocks are stopped (interface specification, Resets)"
+
+# The probe bench: the same bench with probes bound into the kit's clock-gate
+# cell and the SRAM macros (tb/chip_probes.sv). It checks each clock gate
+# against its unit's work, the macros that each BIST step enables and the
+# ring's write addresses. It reaches inside the chip, so it is not the
+# pin-level bench of design.json; the sign-off counts it for coverage and
+# mutants, but not at a release.
+[[extra_bench]]
+top = "tcon_tb"
+files = ["model/tcon_model_pkg.sv", "tb/tcon_tb_pkg.sv", "tb/chip_probes.sv", "tb/host_driver.sv", "tb/panel_monitor.sv", "tb/tcon_tb.sv"]
+defines = ["CHIP_PROBES"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=idle", "+test=bist", "+test=host_reset", "+test=core_reset", "+test=loads"]

@@ -85,6 +85,22 @@ module tcon_tb;
       .gate_enable(gate_enable)
   );
 
+`ifdef CHIP_PROBES
+  // The probe bench also checks the clock gates and macro ports from inside
+  // the chip (tb/chip_probes.sv); the pin-level bench has none of this.
+  import tcon_probe_pkg::*;
+
+  gate_monitor gates (
+      .core_clk  (core_clk),
+      .core_rst_n(core_rst_n),
+      .host_rst_n(host_rst_n),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .bist_start(bist_start),
+      .bist_done (bist_done)
+  );
+`endif
+
   // Clocks and pins at rest
   initial begin
     core_clk = 1'b0;
@@ -231,6 +247,9 @@ module tcon_tb;
     wait_host_cycles(4);
     wait_cycles(4);
     tracker.core_reset();
+`ifdef CHIP_PROBES
+    ring_write_next = 0;
+`endif
     #3.1;
     host_rst_n = 1'b1;
     #2.7;
@@ -368,6 +387,16 @@ module tcon_tb;
       fail($sformatf("only %0d frames were checked, the test needs %0d", tracker.frames_checked, min_frames));
     if (!power_window_set)
       fail("bench: no power window");
+`ifdef CHIP_PROBES
+    if (reset_cycles_checked == 0)
+      fail("bench: no clock gate checked in reset");
+    if (tracker.frames_checked > 0 && frames_gates_checked == 0)
+      fail("bench: no frame's clock gates checked");
+    if (ring_writes != host_words_accepted)
+      fail($sformatf("%0d ring writes for %0d words taken from the link", ring_writes, host_words_accepted));
+    note($sformatf("clock gates checked in %0d reset cycles, %0d frames, %0d idle cycles and %0d BIST cycles",
+                   reset_cycles_checked, frames_gates_checked, idle_cycles_checked, bist_cycles_checked));
+`endif
     note($sformatf("%0d frames checked, at most %0d timing accounts at once, %0d words sent",
                    tracker.frames_checked, tracker.widest, host_words_accepted));
     if (error_count == 0)
@@ -617,6 +646,9 @@ module tcon_tb;
       fail($sformatf("%0d cycles of panel activity while idle", panel_activity - activity));
     if (frames_started != count)
       fail("frame while idle");
+`ifdef CHIP_PROBES
+    require(idle_cycles_checked >= 2 * FRAME_CYCLES, "the idle stretch checked for closed clock gates");
+`endif
     power_window(idle_from_ns, $realtime, "the idle stretch after the last frame");
 
     // The tightest limit at which a pixel can go from 0 to a color and back,
@@ -699,6 +731,10 @@ module tcon_tb;
       bist_start = 1'b0;
       wait_cycles(10);
     end
+
+`ifdef CHIP_PROBES
+    require(bist_runs_checked == 2, "both BIST runs checked step by step at the macros");
+`endif
 
     // Back to functional mode: reset, load, one window
     power_on(0);
