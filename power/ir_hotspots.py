@@ -14,6 +14,7 @@ import numpy as np
 from bench_power import IR_SCALE, SUPPLY_V
 
 NEIGHBOURHOOD_UM = 100.0
+PLATEAU_RING_UM = (100.0, 150.0)
 SPOT_SPACING_UM = 300.0
 SPOT_COUNT = 3
 BIN_UM = 10.0
@@ -397,6 +398,21 @@ def hot_spots(places, drops, die):
     return spots
 
 
+def plateau(places, drops, point):
+    """Median drop of the nodes in the ring PLATEAU_RING_UM around a point.
+
+    The drop at a spot less this median is the part that its own neighbourhood
+    adds; the median itself is the drop that the grid carries from the feed
+    points to that part of the core.
+    """
+    distance = np.hypot(places[:, 0] - point[0], places[:, 1] - point[1])
+    ring = (distance >= PLATEAU_RING_UM[0]) & (distance < PLATEAU_RING_UM[1])
+    if not ring.any():
+        raise Failure(f"no node between {PLATEAU_RING_UM[0]:g} and {PLATEAU_RING_UM[1]:g} um of "
+                      f"({point[0]:.1f}, {point[1]:.1f})")
+    return float(np.median(drops[ring]))
+
+
 # Neighbourhood of a spot
 
 def box_distance(point, box):
@@ -592,9 +608,14 @@ def report_run(folder, groups, die, args, lines):
         lines.append(f"{run} {net} ({folder}): {len(drops)} nodes, {1e3 * power:.1f} mW analysed, "
                      f"worst {worst:.3f} mV, {IR_SCALE * worst:.3f} mV at {IR_SCALE} times the power")
         lines.append("")
-        rows = [[str(number), f"{places[index][0]:.1f}", f"{places[index][1]:.1f}", f"{drops[index]:.3f}",
-                 f"{IR_SCALE * drops[index]:.3f}", pins[index]] for number, index in enumerate(spots, 1)]
-        lines.extend(table(["Spot", "x (um)", "y (um)", "Drop (mV)", f"At {IR_SCALE}x (mV)", "Node"], rows))
+        rows = []
+        for number, index in enumerate(spots, 1):
+            level = plateau(places, drops, places[index])
+            rows.append([str(number), f"{places[index][0]:.1f}", f"{places[index][1]:.1f}", f"{drops[index]:.3f}",
+                         f"{IR_SCALE * drops[index]:.3f}", f"{IR_SCALE * level:.3f}",
+                         f"{IR_SCALE * (drops[index] - level):.3f}", pins[index]])
+        lines.extend(table(["Spot", "x (um)", "y (um)", "Drop (mV)", f"At {IR_SCALE}x (mV)",
+                            f"Ring median at {IR_SCALE}x (mV)", "Local excess (mV)", "Node"], rows))
         lines.append("")
         rows = []
         for number, index in enumerate(spots, 1):
@@ -639,6 +660,8 @@ def main():
                  f"{SPOT_SPACING_UM:g} um apart; distances run to cell centres and macro edges.",
                  "A logic cell without a hierarchical name is counted in the unit of most cells on its nets, "
                  f"up to {UNIT_ROUNDS} nets away.",
+                 f"A spot's ring median is the median drop from {PLATEAU_RING_UM[0]:g} to {PLATEAU_RING_UM[1]:g} um "
+                 "around it; its local excess is its drop less that median.",
                  ""]
         names = [folder.absolute().parent.name for folder in args.ir]
         if len(set(names)) != len(names):

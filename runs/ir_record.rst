@@ -125,6 +125,89 @@ Runs 010 and 012 take the IR outputs of ``make power``. Run 013's come from a
 sign-off run of the ir check on the virus run of the build of commit 2350f13,
 with the feed points of the new pad ring.
 
+Reading of the closed chip's map
+--------------------------------
+
+``make ir-record`` on the run 014 build also gives, for each spot, the median
+drop of the nodes from 100 to 150 um around it (the ring median) and the
+spot's drop less that median (its local excess). The local excess is what the
+spot's own neighbourhood, its clock drivers included, adds to the drop that
+the grid carries from the pads to that part of the core. Drops in mV at 1.25
+times the power of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, rail, spot
+     - Drop
+     - Ring median
+     - Local excess
+     - Clock cells within 100 um; nearest macro
+   * - virus VDD 1 (2066.9, 2162.2)
+     - 2.704
+     - 2.557
+     - 0.146
+     - 11 buf_8, an inv_8 and a buf_16 of the main and lanes trees,
+       ``u_mbist.u_gate`` at 85 um; ``u_wave_1`` 457 um away
+   * - virus VDD 2 (1761.6, 2358.3)
+     - 2.666
+     - 2.505
+     - 0.161
+     - the spot is a small buffer of the ``u_buffer_gate`` tree; an inv_8 at
+       69 um, an inv_16 at 91 um and a buf_16 at 96 um; ``u_wave_1`` 261 um
+       away
+   * - virus VDD 3 (1704.5, 1988.3)
+     - 2.665
+     - 2.503
+     - 0.162
+     - a buf_8 of the ``u_match_gate`` tree at 4 um; the nearest macro 560 um
+       away
+   * - virus VSS 1 (2047.4, 2226.4)
+     - 2.634
+     - 2.451
+     - 0.182
+     - ``u_mbist.u_gate`` at 26 um, a buf_16 and 14 buf_8 or inv_8;
+       ``u_wave_1`` 393 um away
+   * - virus VSS 2 (2004.0, 2574.2)
+     - 2.571
+     - 2.400
+     - 0.171
+     - an inv_16 of the main tree at 2 um, ``u_wave_1.u_read_gate`` at 57 um;
+       ``u_wave_1``'s outline 45 um above
+   * - virus VSS 3 (1733.3, 2022.3)
+     - 2.530
+     - 2.351
+     - 0.179
+     - a buf_8 of the ``u_match_gate`` tree at 2.5 um; the nearest macro 589
+       um away
+   * - bist VDD 1 (2677.0, 2298.2)
+     - 2.046
+     - 1.701
+     - 0.345
+     - two buf_8 of the main tree at 59 and 97 um, the east column's gate at
+       100.2 um; bank 6 within 100 um
+
+What the map calls for:
+
+- No hot spot of the virus run lies over a macro. The nearest, VSS 2, is in
+  the standard-cell rows 45 um below ``u_wave_1``, and every other spot is at
+  least 261 um from a macro's outline.
+- At every spot of the virus run, 93 to 95% of the drop is the ring median:
+  the broad plateau over the logic between the macro columns that the maps
+  show, set by the grid's path from the twelve core pads to the middle of the
+  core. The neighbourhood adds 0.15 to 0.18 mV.
+- Moving or spreading the inv_16 and the read gate at VSS 2 could remove at
+  most that spot's local excess, 0.171 mV. VSS 2 is not the rail's worst
+  node, so the rail's worst drop, 2.634 mV at VSS 1, would not change.
+- The largest local excess is under BIST, 0.345 mV beside bank 6, a macro
+  that BIST drives. No clock gate and no clock buffer larger than size 8 sits
+  within 100 um of it, and the spot is 0.66 mV below the virus's worst VDD.
+
+So the map calls for no driver move, and no strap or via array at any spot.
+What would lower the worst drop is more top-metal conductance from the pads
+to the middle of the core. At 2.70 mV against the 24 mV limit (11%), that
+change is not made, and the power grid is the same as in run 010.
+
 Maps
 ----
 
