@@ -360,8 +360,11 @@ target that could start. A queued target that the DC-balance limit holds back
 does not delay it. The tables are invalid from the header until the last word
 is written, and the load's words are freed as they are written. After a load
 or a band change the chip scans the current band's 72 table words to find each
-transition's peak charge (at most 3,000 cycles), and no frame starts before the
-scan ends. If any pixel has a queued target, one frame then runs so that the
+transition's peak charge (2,300 to 3,000 cycles), and no frame starts before the
+scan ends. A window descriptor that arrives before the scan ends waits in the
+parser until it has ended, and so does every packet behind it. Such a window
+is not staged yet: a host reset during the scan abandons it, like any packet
+being parsed, and the flush discards the packets behind it. If any pixel has a queued target, one frame then runs so that the
 held targets are checked against the new waveforms.
 
 Pixel behaviour

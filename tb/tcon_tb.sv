@@ -1284,6 +1284,21 @@ module tcon_tb;
     wait_quiet();
     require(tracker.model().tables_valid, "load after the host reset completed");
 
+    // A window right behind a load waits in the parser until the load's
+    // table scan has ended, so a host reset during the scan abandons it even
+    // though it is a fill window
+    require_setup(!tracker.model().due && !tracker.model().any_queued(), "nothing due or queued before the load");
+    w.delete();
+    add_load(w, 7);
+    add_fill(w, 3, 0, 124, 100, 110);
+    send(w);
+    wait_sent();
+    wait_cycles(300);
+    host_reset_pulse();
+    expect_no_frame(2 * FRAME_CYCLES, "window held by the scan and abandoned by the host reset");
+    require(!model_pixel(105, 10).in_transition && model_pixel(105, 10).source != 3,
+            "window held by the scan left its pixels alone");
+
     // A color that starts from rest at charge_limit 10 under the next tables
     add_load(load_words, 8);
     new_tables = new[TABLE_WORDS];

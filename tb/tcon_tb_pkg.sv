@@ -17,6 +17,10 @@ package tcon_tb_pkg;
   localparam int LATENCY_MIN = 100;
   localparam int LATENCY_MAX = 1500;
   localparam int SCAN_MAX = 3000;
+  // The table scan after a load or band change takes 2,307 cycles
+  // (interface specification, Waveform load); a window that arrives before
+  // it ends waits in the parser, with everything behind it
+  localparam int SCAN_MIN = 2300;
   localparam int START_SLACK = 2500;
   localparam int MAX_HYPOTHESES = 16;
   localparam int ERROR_LIMIT = 20;
@@ -183,6 +187,10 @@ package tcon_tb_pkg;
     bit recheck = 0;
     longint reason_cycle = 0;
     int frame_period = RESET_FRAME_PERIOD;
+    // Earliest cycle at which the last load's or band change's scan began,
+    // and whether a command was taken behind a window that its scan may hold
+    longint scan_from = -SCAN_MAX;
+    bit held_command = 0;
 
     // A copy takes the model's own copy, so it builds no model of its own
     function new(bit fresh = 1);
@@ -199,6 +207,8 @@ package tcon_tb_pkg;
       h.recheck = recheck;
       h.reason_cycle = reason_cycle;
       h.frame_period = frame_period;
+      h.scan_from = scan_from;
+      h.held_command = held_command;
       return h;
     endfunction
 
@@ -225,10 +235,32 @@ package tcon_tb_pkg;
       return model.same_state(other.model);
     endfunction
 
-    // Drop the image windows that a host flush removes from the staged set
+    // Whether a window that arrived at `arrival` may still wait in the parser
+    // for the scan at `cycle`, and whether it certainly does
+    function bit held_maybe(longint arrival, longint cycle);
+      return arrival >= scan_from && arrival <= scan_from + SCAN_MAX + LATENCY_MAX
+          && cycle <= scan_from + SCAN_MAX + LATENCY_MAX + STAGE_MAX;
+    endfunction
+
+    function bit held_surely(longint arrival, longint cycle);
+      return arrival >= scan_from && cycle + LATENCY_MAX < scan_from + SCAN_MIN;
+    endfunction
+
+    // Drop the image windows that a host flush removes from the staged set,
+    // and the windows still held in the parser by a scan, which the flush
+    // abandons with the packet being parsed
     function void flush(longint cycle);
       tcon_event kept[$];
       foreach (pending[i]) begin
+        if (held_surely(pending[i].cycle, cycle)) begin
+          if (held_command)
+            fail($sformatf("bench: a command behind window %s, which the scan holds, before the host reset",
+                           pending[i].window.describe()));
+          continue;
+        end
+        if (held_maybe(pending[i].cycle, cycle))
+          fail($sformatf("bench: host reset too close to the scan's end to know if window %s was staged",
+                         pending[i].window.describe()));
         if (!pending[i].window.image) begin
           if (pending[i].cycle + STAGE_MAX >= cycle)
             fail($sformatf("bench: fill window %s too close to the host reset to know if it was staged",
@@ -323,8 +355,15 @@ package tcon_tb_pkg;
         tcon_event e = events[h.next_event];
         case (e.kind)
           EV_WINDOW: h.pending.push_back(e);
-          EV_CHARGE_LIMIT: h.model.charge_limit = e.value;
-          EV_FRAME_PERIOD: h.frame_period = e.value;
+          EV_CHARGE_LIMIT, EV_FRAME_PERIOD: begin
+            foreach (h.pending[i])
+              if (h.held_maybe(h.pending[i].cycle, e.cycle))
+                h.held_command = 1;
+            if (e.kind == EV_CHARGE_LIMIT)
+              h.model.charge_limit = e.value;
+            else
+              h.frame_period = e.value;
+          end
           EV_FLUSH: begin
             if (h.pending.size() > 0 && (!between_frames || frame_running || core_cycle < e.cycle + LATENCY_MAX))
               return;
@@ -343,6 +382,10 @@ package tcon_tb_pkg;
               h.model.invalidate_tables();
             end
             h.reason_cycle = (e.cycle > core_cycle ? e.cycle : core_cycle) + SCAN_MAX;
+            if (e.kind != EV_LOAD_ABORT) begin
+              h.scan_from = e.cycle > core_cycle ? e.cycle : core_cycle;
+              h.held_command = 0;
+            end
           end
         endcase
         h.next_event++;
