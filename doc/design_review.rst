@@ -283,3 +283,20 @@ The two assertions named below are checked in every run.
        setup +23.53 ns and hold +24.22 ns at the slow corner, and +0.157 ns
        of hold into the latch at the fast corner (runs 013 and 014)
      - closed, the timing passes at every corner
+   * - DR-20
+     - The interface specification did not say what happens to a window
+       descriptor that arrives while the table scan after a load or band
+       change runs. The chip holds it in the parser, with every packet
+       behind it, until the scan ends; the reference model staged it at
+       once. A mutant that stages it early survived every bench (runs 012
+       and 014).
+     - moderate
+     - The interface specification gives the scan's length (2,300 to 3,000
+       cycles) and says that such a window waits, that the packets behind it
+       wait too, and that a host reset during the scan abandons it. The
+       bench's tracker follows that rule at a host flush.
+     - ``loads``: a fill window right behind a load and a host reset 300
+       cycles later, no frame expected; with the scan-start term inverted the
+       run fails with 15 errors (simulator, commit 34a7c35), and the
+       sign-off's mutants check catches that mutant (run 015)
+     - closed, the named run passes

@@ -6,7 +6,8 @@ slow corner for setup and the fast corner for hold, in the flow's own view
 unless the record says sign-off.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``--record`` (``make signoff``), and it holds the figures of run 014.
+``--record`` (``make signoff``), and it holds the figures of run 015, which
+repeat those of run 014.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +141,15 @@ unless the record says sign-off.
    * - :doc:`014_closing_signoff`
      - 1a5db4f
      - make signoff from a clean clone, sealed and filled: SIGNOFF PASS, own checks pass
+     - +0.909 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 2 tracks on 2 gcell edges of Metal3
+     - 0 router markers, 0 sign-off DRC markers
+     - 801,693 um2, 51.9%
+   * - :doc:`015_release`
+     - 34a7c35
+     - release 1.0: make signoff from a clean clone, sealed and filled: SIGNOFF PASS, own checks pass; then signoff run --release
      - +0.909 (sign-off)
      - 0
      - +0.072 (sign-off)
