@@ -13,3 +13,4 @@ label, built as one IHP SG13G2 chip with 11 SRAM macros and 61 pads.
    design_review
    handoff
    mutants
+   release

@@ -59,6 +59,34 @@ inputs:
 - IR at 1.25 times the power: 2.704 / 2.634 mV for the virus and 2.046 /
   1.871 mV for BIST.
 
+The release run's verdict (113 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS onitsha_tcon: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 252 s
+   PASS  coverage     3 of 3 items passed, 395 s
+   PASS  mutants      2 of 2 items passed, 3206 s
+   PASS  lvs          26 of 26 items passed, 4066 s
+   PASS  drc          3 of 3 items passed, 6787 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+
+At a release the extra bench does not count, so coverage is the pin-level
+bench's, 99.6% of lines and 99.0% of branches. The mutants are 26 of 30
+(86.7%, bar 85%) and 18 of 20 (90%, bar 70%). The record check compared the
+run's figures with ``runs/signoff.csv`` and found them within its tolerances.
+The release run adds one note to those of ``make signoff``: "the kit's extra
+rules were not run: this is a release of over 10,000 cells".
+
+Afterwards ``make handoff``, ``make hop-timing`` and ``make ir-record`` ran on
+the same build. The hop timing repeats run 014's: setup +23.53 ns, and hold
++0.157 ns at the fast corner. The IR hot spots are the same six. ``make
+handoff`` redoes the seal ring and the fill every time. Its GDS equals run
+014's in every record but the library and cell dates.
+
 Mutants
 -------
 

@@ -11,17 +11,48 @@ clocked at 85 MHz.
 ![Routed chip: eight state banks in two paired columns, the waveform tables
 and lanes in the center column, the target ring above the south pads](doc/layout.png)
 
-The routed, sealed and filled chip of commit 1a5db4f (run 014), 3,880 um
-square.
+The routed, sealed and filled chip of release 1.0, commit 34a7c35 (run 015),
+3,880 um square; its layout is the same as that of run 014.
 
-**Status: SIGNOFF PASS.** `make signoff`, run as one call from a
-clean clone of commit 1a5db4f, rebuilt the 40-window chip from the sources
-and passed the whole sign-off (`signoff run`) of the routed, sealed and
-filled chip: all 28 checks that apply, DRC and LVS included, in the
-modes func, shift and bist at the slow, typical and fast corners. Its
-figures are in `runs/signoff.csv`, and the project's own checks (`make
-own-checks`) passed on the same build (run 014). No item is pending, so
-`signoff/pending` is gone.
+**Status: SIGNOFF PASS, release 1.0.** `make signoff`, run as one call from
+a clean clone of commit 34a7c35, rebuilt the chip from the sources and passed
+the whole sign-off (`signoff run`) of the routed, sealed and filled chip: all
+29 checks that apply, DRC, LVS and lock included, in the modes func, shift and
+bist at the slow, typical and fast corners. The project's own checks (`make
+own-checks`) passed on the same build (run 015). No item is pending.
+`signoff run --release` on the same build also gave SIGNOFF PASS, so release
+1.0 meets the release bars.
+
+## Release 1.0
+
+Release 1.0 is commit **34a7c35**. Its record is run 015
+([runs/015_release.rst](runs/015_release.rst)), and the release note is
+[doc/release.rst](doc/release.rst).
+
+Both verdicts, on one build:
+
+| Run | Verdict | Notes |
+|---|---|---|
+| `make signoff`, one call from a clean clone of 34a7c35 (171 minutes, exit status 0) | `SIGNOFF PASS onitsha_tcon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and the own checks passed | the record check wrote 19 figures to `runs/signoff.csv` (the same values as run 014) |
+| `signoff run signoff/onitsha_tcon.toml --release` on that build (113 minutes) | `SIGNOFF PASS onitsha_tcon: 30 passed; not applicable: frozen, rebuilt, levels, faults` | the record check compared 21 items with `runs/signoff.csv` and passed; the extra bench does not count, so mutants are 26 of 30 (bar 85%) and 18 of 20 (bar 70%), coverage 99.6% and 99.0%; the sign-off notes that at a release of over 10,000 cells the kit's extra DRC rules are not run |
+
+The sign-off's other notes are the same in both runs, and are listed below
+the targets table.
+
+The targets table below is taken from run 015. Every result comes back from
+committed files on a machine with the tools that "Building and testing"
+names:
+
+    git clone <this repository> onitsha-tcon && cd onitsha-tcon
+    git checkout 34a7c35
+    make signoff                  # chip from the sources, whole sign-off, own checks
+    signoff run signoff/onitsha_tcon.toml --release --out <folder of its own>
+    make handoff                  # views for chip integration
+    make hop-timing ir-record     # lockup-latch hop timing and IR hot spots
+
+`make signoff` writes the sign-off's figures to `runs/signoff.csv`, and a
+clean rebuild gives the same routed DEF, since the flow's thread counts are
+pinned.
 
 ## RTL freeze and outline
 
@@ -42,18 +73,19 @@ cell) and the 40 um core ring space take 360 um on each side, which gives
 
 ## Targets and results
 
-Figures come from run 014 unless a row says otherwise: `make signoff` from a
-clean clone of commit 1a5db4f ("sign-off" for the `signoff run` inside it,
-"own checks" for `make own-checks` on the same build). The runs are in
+Figures come from run 015 unless a row says otherwise: `make signoff` from a
+clean clone of commit 34a7c35 ("sign-off" for the `signoff run` inside it,
+"own checks" for `make own-checks` on the same build). Its layout is the same
+as run 014's, and so are its layout, timing, power and IR figures. The runs are in
 [runs/](runs/index.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | sign-off bench |
 | Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087, also on both netlists | sign-off bench and gatesim |
-| Bench runs | 12 runs, under 40 s together | missed: 12 runs in 45 s (sign-off's Verilator build) | sign-off bench |
+| Bench runs | 12 runs, under 40 s together | missed: 12 runs in 59 s (sign-off's Verilator build; 45 s in run 014) | sign-off bench |
 | Coverage, lines and branches | at least 90% each | 99.6% and 99.0% | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | pin-level bench: 26 of 30, 18 of 20; with the probe bench: 30 of 30, 19 of 20 | sign-off |
 | Standard cells at synthesis | about 30,000 (at most 60,000) | 28,464 with 40 windows (28,505 as sign-off counts them) | synthesis, sign-off size |
 | Die | 3,855 to 3,900 um square (locked goal) | 3,880 um square | sign-off goals |
 | Utilization of the core | 52% planned | 51.9% routed | own checks |
@@ -77,9 +109,8 @@ Sign-off's notes on what it left out: the SRAMs, I/O cells, bond pads and
 I/O fillers are black boxes in DRC and LVS; 801 Pad.fR markers where
 each bond pad meets its I/O cell are not counted; the rtl check holds scan_en
 at 0, leaves the scan outputs out, and settles 6 of its 26,895 compare points
-by 20,000 random cycles rather than a proof. The lock check is not applicable
-in a clone outside the project's checkout, so it was run on its own in the
-checkout, where it passed.
+by 20,000 random cycles rather than a proof. The lock check ran inside the
+run and passed.
 
 ## Building and testing
 
@@ -93,7 +124,7 @@ scan checks and a check that each of them fails on a bad input; the
 placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
 the early sign-off of the placed DEF. It passed in 13 minutes at commit
-151db1e, from a clean clone with an empty HOME.
+34a7c35, from a clean clone with an empty HOME.
 
 Other targets:
 
@@ -121,7 +152,7 @@ versions and the step that each runs.
 | `doc/` | specification, interface, integration and hand-off notes, design review table |
 | `rtl/` | the chip's RTL, one module per file |
 | `model/` | reference model |
-| `tb/` | the self-checking chip testbench and its runs |
+| `tb/` | the self-checking chip testbench and its runs, and the probe bench's probes (`tb/chip_probes.sv`) |
 | `constraints/` | SDC for the modes func, shift and bist |
 | `flow/` | flow settings and layout scripts |
 | `signoff/` | sign-off configuration and the specification's limits |
@@ -131,7 +162,7 @@ versions and the step that each runs.
 ## Closed
 
 - Specification, interface, integration notes and the design review table
-  (DR-1 to DR-19), each finding with the test or run that covers it.
+  (DR-1 to DR-20), each finding with the test or run that covers it.
 - Reference model, full RTL at full size with 40 windows, 11 SRAMs, clock
   gates and synchronizers behind wrappers, 61 pads; RTL frozen at 6007640
   with the 3,880 um outline.
@@ -148,14 +179,29 @@ versions and the step that each runs.
   trees with the early branch of the north outputs, a timing ECO after
   routing, and CI as above.
 - The whole sign-off of the sealed, filled 40-window chip as one `make
-  signoff` call from a clean clone: SIGNOFF PASS (run 014), DRC and LVS
-  included, with the figures recorded.
+  signoff` call from a clean clone: SIGNOFF PASS (runs 014 and 015), DRC,
+  LVS and lock included, with the figures recorded.
+- Release 1.0 at commit 34a7c35: `make signoff` and `signoff run --release`
+  on the same build (run 015).
+- A window that arrives during the table scan after a load waits in the
+  parser. The interface specification now says so, and the `loads` run
+  tests it with a host reset during the scan. The scheduler's scan-start
+  mutant fails that test (DR-20).
+- Probe bench: the same bench with probes in the clock-gate cells and the
+  macros checks every clock gate against its unit's work, the macros of each
+  BIST step and the ring's write addresses. The sign-off runs it as an extra
+  bench, which does not count at a release. Each survivor of the pin-level
+  bench is in `doc/mutants.rst`, with the probe check that catches it and
+  why the pins show no difference.
 - Own checks of the routed chip: scan shift, reset from all-X, utilization,
   insertion delay, power of every run and IR at 1.25 times the power, each
   seen to fail on bad inputs (`make own-checks`).
 - IR record of every strap, via and clock-buffer change from run 010 on, with
-  a hot-spot map of each rail (`runs/ir_record.rst`, `make ir-record`).
-- Hand-off views (`make handoff`) of the run 014 build: GDS, LEF, Liberty
+  a hot-spot map of each rail (`runs/ir_record.rst`, `make ir-record`). The
+  reading of the closed chip's map is there too. At every virus hot spot the
+  neighbourhood adds only 0.15 to 0.18 mV to the grid's plateau, and no spot
+  lies over a macro, so no driver, strap or via change was made.
+- Hand-off views (`make handoff`) of the run 015 build: GDS, LEF, Liberty
   and SPEF at the slow, typical and fast corners, netlist, scan chain order
   and SDC of each mode, and the hand-off notes (`doc/handoff.rst`). The kit
   has one set of extraction rules, so the three SPEF files hold the same
@@ -163,27 +209,19 @@ versions and the step that each runs.
 
 ## Open
 
-- Seven mutants survive: three in the match stages' clock-gate enable, the
-  ring clear's reset term, the BIST bank issue in the tables step, a
-  synchronizer without reset and the scheduler's scan start condition.
-  Probes on the clock gates and macro ports caught five of them, but the
-  sign-off's design check does not let a bench reach inside the design, so
-  they were taken out again (f157bf9). The synchronizer mutant is
-  equivalent: its reset is always released after the parser's and its value
-  is masked until then. The scan start mutant shows a real gap: windows that
-  arrive during the table scan after a load wait in the parser, which the
-  interface specification does not say, and the reference model stages them.
+- Six mutants survive the pin-level bench, which alone counts at a release.
+  Three are in the match stages' clock-gate enable; the others are the ring
+  clear's reset term, the BIST bank issue in the tables step and a
+  synchronizer without reset. The probe bench catches all but the
+  synchronizer. `doc/mutants.rst` argues from the code, without a proof, why
+  none shows at the pins.
 - The `images` run draws more standard-cell power than the virus (36.1
-  against 33.7 mW, run 014); the virus leads through its macros, and
-  IR is analysed on the virus and BIST runs only.
-- One hot spot of run 013/014 (VSS, 45 um below `u_wave_1`) has a large clock
-  inverter of the main tree 2 um away and the table's output-register gate at
-  57 um; no strap or driver change has been made for it yet (2.57 mV against
-  the 24 mV limit).
+  against 33.7 mW, run 015). The virus leads through its macros, and IR is
+  analysed on the virus and BIST runs only.
 - Six compare points of the rtl check rest on random cycles rather than a
-  proof (sign-off note, run 014).
-- The bench's 12 runs take 45 s together in the sign-off's build, over the
-  40 s that the sign-off asks for (25.7 s in run 012); the larger virus and
-  capacity cases add most of it.
-- Release 1.0 (`signoff run --release` and its README section) is not yet
-  run.
+  proof (sign-off note, run 015).
+- The bench's 12 runs take 45 to 59 s together in the sign-off's build, over
+  the 40 s that the sign-off asks for. The larger virus and capacity cases
+  add most of it.
+- A noise warning of the router on the `test_mode` net ahead of set and
+  reset pins was not examined (run 008).
