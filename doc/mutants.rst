@@ -110,8 +110,8 @@ and 17 of 20 before the scan-start test was added.
        mutant starts one.
 
 The arguments above are made from the RTL's code; none of them is a formal
-proof. The sign-off's own equivalence analysis did not settle these mutants
-on this design within its time limit, so it counts them as survivors.
+proof. The sign-off's own analysis did not prove any of these mutants
+equivalent, so it counts them as survivors.
 
 Mutant 23, ``u_mbist.table_data`` without a reset, is set aside by the
 sign-off's rule for reads that no output uses.
