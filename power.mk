@@ -92,3 +92,13 @@ ir-record:
 	mkdir -p $(POWER_DIR)/ir_maps
 	python3 -B power/ir_hotspots.py $(foreach run,$(IR_RECORD_RUNS),$(POWER_DIR)/$(run)/ir) --def $(FINAL_DEF) \
 		--lef $(LEF_FILES) --maps $(POWER_DIR)/ir_maps --output $(POWER_DIR)/ir_hotspots.txt
+
+# Standard-cell power of the idle run by unit and by clock-tree segment, and
+# the registers whose clock toggles in it
+IDLE_RUN ?= $(POWER_DIR)/idle
+
+.PHONY: idle-breakdown
+
+idle-breakdown:
+	python3 -B power/idle_breakdown.py --def $(FINAL_DEF) --lef $(SC_LEF) $(IO_LEFS) $(ADDITIONAL_LEFS) \
+		--run $(IDLE_RUN) --output $(POWER_DIR)/idle_breakdown.txt

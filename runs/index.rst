@@ -156,6 +156,15 @@ repeat those of run 014.
      - 2 tracks on 2 gcell edges of Metal3
      - 0 router markers, 0 sign-off DRC markers
      - 801,693 um2, 51.9%
+   * - :doc:`016_idle_power`
+     - 34a7c35
+     - release 1.0 rebuilt to routing, power of the idle, workload and virus runs broken down by unit and clock segment
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013
