@@ -470,8 +470,217 @@ The memory BIST controller has a gate of its own, opened by ``test_mode``
 and for six cycles after it falls: in the functional mode the controller has
 nothing to do and would only clock its idle registers, and the six cycles let
 a run that is left in the middle drop its memory enables and empty its compare
-pipeline. Its start-edge register and the history of ``test_mode`` stay on the
-free clock.
+pipeline. Its start-edge register and the history of ``test_mode`` sit ahead
+of that gate, on the core's idle-gated clock.
+
+Idle gates
+~~~~~~~~~~
+
+The label idles over 99% of its life with the board oscillator running, so
+whatever still clocks while nothing happens sets its battery life. The unit
+gates above stop the banks, tables, lanes, match stages and row buffers
+between frames, but in release 1.0 the idle run still drew 4.54 mW of
+standard-cell power: half of it in the core_clk trunk, the rest in the 534
+core_clk and 108 host_clk registers that no unit gate covers (run 016). Each
+clock therefore has an idle gate at the root of its tree, ahead of every
+register but a small always-on set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Placed
+     - Drives
+   * - ``u_core_idle``
+     - ``core_clk``
+     - at the west edge of the core, in the first row above the west bank
+       column, next to the clock pad
+     - the root buffer of the core tree, and through it every core register
+       but the always-on set and the north outputs
+   * - ``u_north_gate``
+     - ``core_clk``
+     - next to ``u_core_idle``
+     - the early branch of the 14 north output registers, with
+       ``u_core_idle``'s enable
+   * - ``u_host_idle``
+     - ``host_clk``
+     - by the placer, between the clock pad and the host link
+     - every host_clk register but the always-on set
+
+The kit's gate cell has drive 1, so ``u_core_idle`` drives the trunk through
+the tree's root buffer, and both stages count in the 3.5 ns insertion budget.
+The north output registers keep their early branch from the pad, now behind a
+gate of their own at its head. They hold their levels while the chip idles,
+because every register that feeds them sits behind ``u_core_idle``.
+
+The always-on registers are those that must see an event while the gates are
+closed, and the frame period counter, which must count on through an idle
+stretch so that a frame period written after it still counts from the last
+frame start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Count
+     - Why they run
+   * - ``u_core_reset``, ``u_ring_reset_core``
+     - core
+     - 4
+     - release of the core reset and of the ring reset
+   * - ``u_ring.g_write_sync``
+     - core
+     - 20
+     - the host's write pointer, whose change wakes the core
+   * - ``u_parser.u_flush_req_sync``, ``u_parser.u_host_up_sync``
+     - core
+     - 4
+     - the core half of the flush handshake and the host's reset state
+   * - ``u_bist_start_sync``
+     - core
+     - 2
+     - BIST start from the tester
+   * - ``u_pipeline.u_scheduler.since_start``
+     - core
+     - 24
+     - frame period count
+   * - ``u_core_idle`` drain counter
+     - core
+     - 4
+     - the core gate's controller
+   * - ``u_host_reset``, ``u_ring_reset_host``
+     - host
+     - 4
+     - release of the host reset and of the ring reset
+   * - ``u_host_link`` pad registers (``data_pad``, ``valid_pad``, ``ready_sent``)
+     - host
+     - 10
+     - a byte is taken at the pads at the edge it arrives
+   * - ``u_host_link.u_core_up_sync``, ``u_host_link.u_flush_ack_sync``
+     - host
+     - 4
+     - the core's reset state and flush acknowledge
+   * - ``u_host_idle`` drain counter
+     - host
+     - 3
+     - the host gate's controller
+
+Everything else moves behind the gates: registers that change only on a
+packet (configuration, window fields, table-load state) and the parser,
+scheduler, ring read side, row output sequencing, BIST controller, byte
+packer, write pointer and the host's copy of the free pointer.
+
+Opening rule
+^^^^^^^^^^^^
+
+``u_core_idle`` is open in every cycle in which one of these holds, and for
+a drain time of 8 cycles after the last such cycle:
+
+- the core is in reset (the drain counter is set to its full count at once),
+  or the ring reset is asserted on the core side;
+- ``test_mode`` is high, which covers BIST and scan capture;
+- the parser is not at rest: it is not waiting for a header, a word is in the
+  ring (the synchronized write pointer, or its register, differs from the
+  read pointer), the free pointer has steps left, or the flush request or
+  the host's reset state is raised;
+- the scheduler is not at rest: the clearing pass is pending or running, a
+  pass is running or still in the datapath, a frame is due (a pixel in
+  transition, a queued target that can start, a staged window or a recheck),
+  a table scan is starting or running or its result is pending, a window is
+  staged or active or holds ring words, or ``since_last`` has not reached its
+  end value of 31;
+- the row output is in a burst or in the last row's tail;
+- the synchronized ``bist_start`` differs from the BIST controller's
+  start-edge register.
+
+``u_host_idle`` is open while the host side is in reset or the ring reset is
+asserted on the host side, while ``test_mode`` is high, and while the link is
+not at rest: a byte is at the pad register, the link is not in its run state,
+a word is partly packed or being written, ``host_ready`` is low, the core is
+seen down, or the flush acknowledge is seen high. Its drain time is 4 cycles.
+
+The terms that come from always-on registers reach the gate's enable without
+a register of their own. So a unit sees its first edge after a wake in the
+same cycle as it would on a free clock, and the gated chip behaves cycle for
+cycle like the chip without the gates. The one exception is a register whose
+value nobody reads while the gate is closed. The host's copy of the free
+pointer is one: it only makes room, and room can only grow while
+``host_ready`` is high, so it catches up in the three cycles after a wake,
+before a new word can be written. Both scan enables are the cells' test
+enable, so every register shifts.
+
+Drain time
+^^^^^^^^^^
+
+After the units report rest, some registers still settle. The drain time is
+the longest of these chains, so that the gate never stops a unit halfway
+through a step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain after rest
+     - Edges
+   * - row output: ``src_latch``, then ``gate_step`` and ``gate_start``
+     - 2
+   * - parser: staging wait counter, read requests in flight
+     - 3
+   * - ring: the free pointer's Gray register
+     - 1
+   * - BIST controller: flush of its compare pipeline after ``test_mode``
+       falls, through its own gate
+     - 6
+   * - host link: write strobe, then the write pointer and its Gray copy
+     - 2 (host)
+
+The longest core chain takes 6 edges. We use 8, since a unit gate's enable
+register and its latch each follow their condition by one more edge. The host
+side uses 4, twice its longest chain.
+
+Resets and modes
+^^^^^^^^^^^^^^^^
+
+A core reset opens ``u_core_idle`` at once, so every register behind it takes
+its reset value, and the gate stays open through the clearing pass and the
+flush that follows it. A host reset opens ``u_host_idle`` the same way. The
+core sees the host's reset state through ``u_host_up_sync`` two edges later,
+which takes the parser out of rest, and the parser then waits in its flush
+steps with the gate open until the host is released and the flush is
+acknowledged. So when the board releases ``host_rst_n`` long after
+``core_rst_n`` (1 ms at power-up), the core gate stays open over that time,
+and the flush and ``host_ready`` follow as in a running chip. The ring reset
+opens both gates, each for its drain time after its own release.
+
+In scan shift ``scan_en`` opens every gate through its test enable. In
+capture and in BIST ``test_mode`` opens both idle gates. The BIST
+controller's own gate and the output-register gates of the macros then work
+as described above.
+
+Always-on to gated paths
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The always-on leaves of each clock are balanced with its gated leaves as one
+skew group, so these paths see no more skew than the paths between free and
+gated registers did in release 1.0. They are timed as ordinary paths, with no
+exception, for setup at the slow corner and for hold and removal at the fast
+corner:
+
+- the core and ring reset synchronizers to the asynchronous clears of the
+  gated registers (recovery and removal);
+- the write pointer's synchronizer to ``wr_ptr_core`` and the parser's
+  compare;
+- the handshake synchronizers to the parser's state;
+- ``since_start`` to the frame start decision, and the frame start back to
+  ``since_start``;
+- the ``bist_start`` synchronizer to the BIST controller's start-edge
+  register;
+- the host link's pad registers and synchronizers to the packer and the
+  link state;
+- the units' rest terms into each idle gate's enable (the gate cell's own
+  setup and hold check);
+- scan shift between always-on and gated registers of one clock.
 
 Floorplan
 ---------
@@ -632,6 +841,13 @@ virus can exceed BIST only through its standard cells, so the power of every
 bench run is measured, and IR is also analysed once on the BIST run's activity.
 To spread the BIST current, its first step runs banks 0, 2, 4 and 6 (one bank
 from each channel) and its second step the odd banks.
+
+Idle standard-cell power must be at most 15% of the workload's. Release 1.1
+aims at 1.0 mW for the idle run (typical corner, measured by the project's
+own power script), about 3% of the workload's 33.5 mW. The idle gates above
+are the means. What stays clocked while idle is the always-on set with its
+share of each tree, the pad-side stretch of each clock up to its gate, and
+leakage.
 
 Hot spots are expected where the clock gates and the large clock buffers sit
 over active banks and tables, because the gates are placed next to their loads
