@@ -2,6 +2,7 @@
   "top": "onitsha_tcon",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/idle_control.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/state_bank.sv",

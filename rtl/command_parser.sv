@@ -7,6 +7,7 @@
 // walks both pointers up to the write pointer before it is acknowledged.
 module command_parser (
     input  logic        core_clk,
+    input  logic        core_free_clk,
     input  logic        core_rst_n,
     input  logic        ring_rst_n_core,
     input  logic        host_rst_n,
@@ -20,6 +21,7 @@ module command_parser (
     input  logic        parse_rd_grant,
     input  logic [31:0] rd_data,
     input  logic [9:0]  wr_ptr_core,
+    input  logic [9:0]  wr_ptr_sync,
     output logic [9:0]  free_ptr,
 
     output logic [1:0]  cfg_band,
@@ -45,7 +47,8 @@ module command_parser (
 
     input  logic        image_hold,
     input  logic [9:0]  image_hold_ptr,
-    input  logic        pipeline_cleared
+    input  logic        pipeline_cleared,
+    output logic        busy
 );
 
     typedef enum logic [3:0] {
@@ -123,10 +126,12 @@ module command_parser (
     logic        staged;
 
     // Handshake and host state
+    // Both synchronizers run on the free clock, because either level must
+    // wake the core.
     sync_2ff #(
         .RESET_VALUE(1'b0)
     ) u_flush_req_sync (
-        .clk  (core_clk),
+        .clk  (core_free_clk),
         .rst_n(ring_rst_n_core),
         .d    (flush_req),
         .q    (flush_req_core)
@@ -135,7 +140,7 @@ module command_parser (
     sync_2ff #(
         .RESET_VALUE(1'b0)
     ) u_host_up_sync (
-        .clk  (core_clk),
+        .clk  (core_free_clk),
         .rst_n(ring_rst_n_core),
         .d    (host_rst_n),
         .q    (host_up_core)
@@ -474,6 +479,12 @@ module command_parser (
             end
         end
     end
+
+    // Work for the idle gate
+    // At rest the parser waits for a header with no word in the ring, no
+    // free pointer step left and no handshake level raised.
+    assign busy = state != PARSE_HEADER || flush_req_core || !host_up_core || read_ptr != wr_ptr_core
+               || read_ptr != wr_ptr_sync || free_ptr != free_target;
 
     // Pointer order
     ring_read_order : assert property (@(posedge core_clk) disable iff (!ring_rst_n_core) words_ready <= 10'd512);

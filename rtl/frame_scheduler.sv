@@ -9,6 +9,7 @@
 // datapath at the back-to-back slot, the frame waits for those flags.
 module frame_scheduler (
     input  logic        clk,
+    input  logic        free_clk,
     input  logic        rst_n,
     input  logic [23:0] cfg_frame_period,
     input  logic        windows_staged,
@@ -42,7 +43,8 @@ module frame_scheduler (
     input  logic        out_queued,
     output logic        bank_clock_enable,
     output logic        wave_clock_enable,
-    output logic        match_clock_enable
+    output logic        match_clock_enable,
+    output logic        busy
 );
 
     localparam logic [6:0]  LAST_ROW = 7'd121;
@@ -163,18 +165,23 @@ module frame_scheduler (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             since_last <= '1;
+        end else if (seq_valid) begin
+            since_last <= 5'd1;
+        end else if (since_last != '1) begin
+            since_last <= since_last + 1'b1;
+        end
+    end
+
+    // The period counter runs on the free clock. It counts on through an
+    // idle stretch, so that a frame period written after it still counts
+    // from the last frame start.
+    always_ff @(posedge free_clk or negedge rst_n) begin
+        if (!rst_n) begin
             since_start <= '1;
-        end else begin
-            if (seq_valid) begin
-                since_last <= 5'd1;
-            end else if (since_last != '1) begin
-                since_last <= since_last + 1'b1;
-            end
-            if (frame_go) begin
-                since_start <= 24'd1;
-            end else if (since_start != '1) begin
-                since_start <= since_start + 1'b1;
-            end
+        end else if (frame_go) begin
+            since_start <= 24'd1;
+        end else if (since_start != '1) begin
+            since_start <= since_start + 1'b1;
         end
     end
 
@@ -272,5 +279,12 @@ module frame_scheduler (
 
     assign bank_clock_enable = pass_clock_enable;
     assign wave_clock_enable = pass_clock_enable;
+
+    // Work for the idle gate
+    // A frame that is due keeps the core awake while it waits for its period.
+    // since_last runs up to its end value, so the gap rule finds the same count
+    // after an idle stretch.
+    assign busy = !pipeline_cleared || clear_pending || seq_valid || tail_pending || frame_due || scan_running
+               || scan_for_load || since_last != '1 || windows_busy;
 
 endmodule

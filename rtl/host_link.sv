@@ -3,9 +3,12 @@
 // word is written into the ring one cycle later. host_ready is held low while
 // the core is down or a flush is in progress, and when the ring is nearly full.
 // After a host reset, or when the core is seen down, we let the words already
-// taken reach the ring and then run the four-phase flush handshake.
+// taken reach the ring and then run the four-phase flush handshake. The pad
+// registers and the two synchronizers run on the free clock, the rest behind
+// the host side's idle gate.
 module host_link (
     input  logic        host_clk,
+    input  logic        host_free_clk,
     input  logic        host_rst_n,
     input  logic        ring_rst_n_host,
 
@@ -20,7 +23,8 @@ module host_link (
 
     output logic        flush_req,
     input  logic        flush_ack,
-    input  logic        core_up
+    input  logic        core_up,
+    output logic        busy
 );
 
     typedef enum logic [1:0] {
@@ -43,11 +47,11 @@ module host_link (
     link_state_t state_next;
 
     // Pad registers
-    always_ff @(posedge host_clk) begin
+    always_ff @(posedge host_free_clk) begin
         data_pad <= host_data;
     end
 
-    always_ff @(posedge host_clk or negedge host_rst_n) begin
+    always_ff @(posedge host_free_clk or negedge host_rst_n) begin
         if (!host_rst_n) begin
             valid_pad <= 1'b0;
             ready_sent <= 1'b0;
@@ -97,7 +101,7 @@ module host_link (
     sync_2ff #(
         .RESET_VALUE(1'b0)
     ) u_core_up_sync (
-        .clk  (host_clk),
+        .clk  (host_free_clk),
         .rst_n(ring_rst_n_host),
         .d    (core_up),
         .q    (core_up_host)
@@ -106,7 +110,7 @@ module host_link (
     sync_2ff #(
         .RESET_VALUE(1'b0)
     ) u_flush_ack_sync (
-        .clk  (host_clk),
+        .clk  (host_free_clk),
         .rst_n(ring_rst_n_host),
         .d    (flush_ack),
         .q    (flush_ack_host)
@@ -165,5 +169,12 @@ module host_link (
             host_ready <= state_next == LINK_RUN && room;
         end
     end
+
+    // Work for the idle gate
+    // A byte at the pad register wakes the link in time for the edge that
+    // takes it. While host_ready is high the room can only grow, so the free
+    // pointer's synchronizer may rest with the link.
+    assign busy = valid_pad || state != LINK_RUN || byte_count != '0 || wr_en || !host_ready
+               || !core_up_host || flush_ack_host;
 
 endmodule

@@ -12,6 +12,7 @@ module mbist (
     input  logic         test_mode,
     input  logic         scan_en,
     input  logic         bist_start_sync,
+    output logic         bist_start_seen,
     output logic         bist_done,
     output logic         bist_fail,
     output logic [7:0]   bank_bist_men,
@@ -71,14 +72,18 @@ module mbist (
         end
     end
 
+    assign bist_start_seen = start_previous;
+
     // Clock
     // The controller works only in the test modes, so its clock is gated off
     // in the functional mode, where it would only hold its idle state. The
     // gate stays open for FLUSH_CYCLES cycles after test_mode falls, so that
     // a run left in the middle drops its memory enables and empties its
     // compare pipeline (check, mismatch and result registers) as before.
-    // The start edge and this history run on the free clock, so a start
-    // request is judged as an edge whatever the gate does.
+    // The start edge and this history run ahead of this gate, so a start
+    // request is judged as an edge whatever the gate does. The core's idle
+    // gate wakes for test_mode and for every change of the synchronized
+    // start, so they miss no edge either.
     // Open during reset, like every gate of the core.
     localparam int FLUSH_CYCLES = 6;
 

@@ -9,6 +9,7 @@ module pixel_pipeline #(
     parameter int WINDOW_COUNT = 40
 ) (
     input  logic         clk,
+    input  logic         free_clk,
     input  logic         rst_n,
     input  logic         test_mode,
     input  logic         scan_en,
@@ -53,7 +54,8 @@ module pixel_pipeline #(
     input  logic [8:0]   wave_bist_addr,
     input  logic [63:0]  wave_bist_din,
     input  logic         wave_bist_capture,
-    output logic [127:0] wave_dout
+    output logic [127:0] wave_dout,
+    output logic         busy
 );
 
     // Scheduler
@@ -87,6 +89,7 @@ module pixel_pipeline #(
 
     frame_scheduler u_scheduler (
         .clk               (clk),
+        .free_clk          (free_clk),
         .rst_n             (rst_n),
         .cfg_frame_period  (cfg_frame_period),
         .windows_staged    (windows_staged),
@@ -120,7 +123,8 @@ module pixel_pipeline #(
         .out_queued        (out_queued),
         .bank_clock_enable (bank_clock_enable),
         .wave_clock_enable (wave_clock_enable),
-        .match_clock_enable(match_clock_enable)
+        .match_clock_enable(match_clock_enable),
+        .busy              (busy)
     );
 
     // Match clock

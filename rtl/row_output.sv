@@ -3,11 +3,12 @@
 // We shift the pairs of a row into a collect register as they arrive. The pair
 // that completes the row loads the whole row into a burst register, which sends
 // one byte per cycle to src_data while the next row is collected, and the latch,
-// gate and enable pulses follow the end of each burst. The panel outputs and the
-// src_clk divider run on the ungated clock, the two row registers behind the
-// unit's clock gate.
+// gate and enable pulses follow the end of each burst. The panel output
+// registers and the src_clk divider run on north_clk, the early branch of the
+// clock, and the two row registers behind the unit's clock gate.
 module row_output (
     input  logic       clk,
+    input  logic       north_clk,
     input  logic       rst_n,
     input  logic       scan_en,
     input  logic       px_valid,
@@ -20,7 +21,8 @@ module row_output (
     output logic       src_enable,
     output logic       gate_start,
     output logic       gate_step,
-    output logic       gate_enable
+    output logic       gate_enable,
+    output logic       busy
 );
 
     localparam int ROW_BITS = 500;
@@ -95,7 +97,7 @@ module row_output (
     logic       src_latch_q;
     logic       src_clk_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge north_clk or negedge rst_n) begin
         if (!rst_n) begin
             src_data_q <= '0;
             src_latch_q <= 1'b0;
@@ -107,7 +109,7 @@ module row_output (
 
     // The divider is clocked on the falling edge, so each src_clk edge falls in
     // the middle of a src_data byte. It returns to 0 after 64 edges.
-    always_ff @(negedge clk or negedge rst_n) begin
+    always_ff @(negedge north_clk or negedge rst_n) begin
         if (!rst_n) begin
             src_clk_q <= 1'b0;
         end else begin
@@ -128,14 +130,12 @@ module row_output (
     assign frame_begin = src_latch_q && burst_first;
     assign frame_end = tail_on && tail_count == LAST_TAIL_COUNT;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge north_clk or negedge rst_n) begin
         if (!rst_n) begin
             gate_start_q <= 1'b0;
             gate_step_q <= 1'b0;
             gate_enable_q <= 1'b0;
             src_enable_q <= 1'b0;
-            tail_on <= 1'b0;
-            tail_count <= '0;
         end else begin
             gate_start_q <= frame_begin;
             gate_step_q <= src_latch_q;
@@ -147,7 +147,14 @@ module row_output (
                 gate_enable_q <= 1'b0;
                 src_enable_q <= 1'b0;
             end
+        end
+    end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_on <= 1'b0;
+            tail_count <= '0;
+        end else begin
             // The last row is driven for 125 cycles after its gate_step
             if (src_latch_q && burst_last) begin
                 tail_on <= 1'b1;
@@ -158,6 +165,9 @@ module row_output (
             end
         end
     end
+
+    // Work for the idle gate
+    assign busy = burst_on || shift_on || tail_on;
 
     assign src_data = src_data_q;
     assign src_clk = src_clk_q;

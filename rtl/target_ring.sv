@@ -2,10 +2,13 @@
 // Port A is written on host_clk at the write pointer, port B is read on
 // core_clk by target_fetch or the parser, target_fetch first. The write and
 // free pointers cross the clocks in Gray code through two-flop synchronizers,
-// and only the power-on ring clear ever resets them.
+// and only the power-on ring clear ever resets them. Both clocks come through
+// their idle gates, except the write pointer's synchronizer, which runs on the
+// free core clock so that a new word can wake the core.
 module target_ring (
     input  logic        host_clk,
     input  logic        core_clk,
+    input  logic        core_free_clk,
     input  logic        ring_rst_n_host,
     input  logic        ring_rst_n_core,
     input  logic        test_mode,
@@ -22,6 +25,7 @@ module target_ring (
     output logic        parse_rd_grant,
     output logic [31:0] rd_data,
     output logic [9:0]  wr_ptr_core,
+    output logic [9:0]  wr_ptr_sync,
     input  logic [9:0]  free_ptr,
 
     input  logic        ring_bist_wmen,
@@ -67,7 +71,7 @@ module target_ring (
         sync_2ff #(
             .RESET_VALUE(1'b0)
         ) u_sync (
-            .clk  (core_clk),
+            .clk  (core_free_clk),
             .rst_n(ring_rst_n_core),
             .d    (write_gray[i]),
             .q    (write_gray_core[i])
@@ -77,6 +81,8 @@ module target_ring (
     for (genvar i = 0; i < 10; i++) begin : g_write_bin
         assign write_bin_core[i] = ^(write_gray_core >> i);
     end
+
+    assign wr_ptr_sync = write_bin_core;
 
     always_ff @(posedge core_clk or negedge ring_rst_n_core) begin
         if (!ring_rst_n_core) begin

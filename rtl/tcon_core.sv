@@ -65,6 +65,59 @@ module tcon_core #(
         .rst_out_n(ring_rst_n_host)
     );
 
+    // Idle gates
+    // Each clock reaches its registers through an idle gate at the root of its
+    // tree. Only the registers that must wake the chip, or that count on
+    // through an idle stretch, stay on the free clocks. The north output
+    // registers keep their early branch, behind a gate of their own with the
+    // core's enable.
+    logic core_gclk;
+    logic north_gclk;
+    logic host_gclk;
+    logic core_idle_enable;
+    logic core_active;
+    logic host_active;
+    logic parser_busy;
+    logic pipeline_busy;
+    logic row_busy;
+    logic host_busy;
+    logic bist_start_sync;
+    logic bist_start_seen;
+
+    assign core_active = !ring_rst_n_core || test_mode || parser_busy || pipeline_busy || row_busy
+                      || bist_start_sync != bist_start_seen;
+
+    idle_control #(
+        .DRAIN_CYCLES(8)
+    ) u_core_idle (
+        .clk      (core_clk),
+        .rst_n    (core_reset_n),
+        .active   (core_active),
+        .scan_en  (scan_en),
+        .enable   (core_idle_enable),
+        .gated_clk(core_gclk)
+    );
+
+    clock_gate u_north_gate (
+        .clk        (core_clk),
+        .enable     (core_idle_enable),
+        .test_enable(scan_en),
+        .gated_clk  (north_gclk)
+    );
+
+    assign host_active = !ring_rst_n_host || test_mode || host_busy;
+
+    idle_control #(
+        .DRAIN_CYCLES(4)
+    ) u_host_idle (
+        .clk      (host_clk),
+        .rst_n    (host_reset_n),
+        .active   (host_active),
+        .scan_en  (scan_en),
+        .enable   (),
+        .gated_clk(host_gclk)
+    );
+
     // Host side
     logic        ring_wr_en;
     logic [31:0] ring_wr_data;
@@ -75,7 +128,8 @@ module tcon_core #(
     logic        core_up;
 
     host_link u_host_link (
-        .host_clk       (host_clk),
+        .host_clk       (host_gclk),
+        .host_free_clk  (host_clk),
         .host_rst_n     (host_reset_n),
         .ring_rst_n_host(ring_rst_n_host),
         .host_data      (host_data),
@@ -87,7 +141,8 @@ module tcon_core #(
         .free_ptr_host  (free_ptr_host),
         .flush_req      (flush_req),
         .flush_ack      (flush_ack),
-        .core_up        (core_up)
+        .core_up        (core_up),
+        .busy           (host_busy)
     );
 
     // Target ring
@@ -98,6 +153,7 @@ module tcon_core #(
     logic        parse_rd_grant;
     logic [31:0] ring_rd_data;
     logic [9:0]  wr_ptr_core;
+    logic [9:0]  wr_ptr_sync;
     logic [9:0]  free_ptr;
     logic        ring_bist_wmen;
     logic        ring_bist_wen;
@@ -109,8 +165,9 @@ module tcon_core #(
     logic [31:0] ring_dout;
 
     target_ring u_ring (
-        .host_clk       (host_clk),
-        .core_clk       (core_clk),
+        .host_clk       (host_gclk),
+        .core_clk       (core_gclk),
+        .core_free_clk  (core_clk),
         .ring_rst_n_host(ring_rst_n_host),
         .ring_rst_n_core(ring_rst_n_core),
         .test_mode      (test_mode),
@@ -125,6 +182,7 @@ module tcon_core #(
         .parse_rd_grant (parse_rd_grant),
         .rd_data        (ring_rd_data),
         .wr_ptr_core    (wr_ptr_core),
+        .wr_ptr_sync    (wr_ptr_sync),
         .free_ptr       (free_ptr),
         .ring_bist_wmen (ring_bist_wmen),
         .ring_bist_wen  (ring_bist_wen),
@@ -160,7 +218,8 @@ module tcon_core #(
     logic        pipeline_cleared;
 
     command_parser u_parser (
-        .core_clk          (core_clk),
+        .core_clk          (core_gclk),
+        .core_free_clk     (core_clk),
         .core_rst_n        (core_reset_n),
         .ring_rst_n_core   (ring_rst_n_core),
         .host_rst_n        (host_rst_n),
@@ -172,6 +231,7 @@ module tcon_core #(
         .parse_rd_grant    (parse_rd_grant),
         .rd_data           (ring_rd_data),
         .wr_ptr_core       (wr_ptr_core),
+        .wr_ptr_sync       (wr_ptr_sync),
         .free_ptr          (free_ptr),
         .cfg_band          (cfg_band),
         .cfg_charge_limit  (cfg_charge_limit),
@@ -193,7 +253,8 @@ module tcon_core #(
         .tables_valid      (tables_valid),
         .image_hold        (image_hold),
         .image_hold_ptr    (image_hold_ptr),
-        .pipeline_cleared  (pipeline_cleared)
+        .pipeline_cleared  (pipeline_cleared),
+        .busy              (parser_busy)
     );
 
     // Pixel pipeline
@@ -219,7 +280,8 @@ module tcon_core #(
     pixel_pipeline #(
         .WINDOW_COUNT(WINDOW_COUNT)
     ) u_pipeline (
-        .clk               (core_clk),
+        .clk               (core_gclk),
+        .free_clk          (core_clk),
         .rst_n             (core_reset_n),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
@@ -264,12 +326,14 @@ module tcon_core #(
         .wave_bist_addr    (wave_bist_addr),
         .wave_bist_din     (wave_bist_din),
         .wave_bist_capture (wave_bist_capture),
-        .wave_dout         (wave_dout)
+        .wave_dout         (wave_dout),
+        .busy              (pipeline_busy)
     );
 
     // Panel output
     row_output u_row_output (
-        .clk        (core_clk),
+        .clk        (core_gclk),
+        .north_clk  (north_gclk),
         .rst_n      (core_reset_n),
         .scan_en    (scan_en),
         .px_valid   (px_valid),
@@ -282,12 +346,11 @@ module tcon_core #(
         .src_enable (src_enable),
         .gate_start (gate_start),
         .gate_step  (gate_step),
-        .gate_enable(gate_enable)
+        .gate_enable(gate_enable),
+        .busy       (row_busy)
     );
 
     // Memory BIST
-    logic bist_start_sync;
-
     sync_2ff u_bist_start_sync (
         .clk  (core_clk),
         .rst_n(core_reset_n),
@@ -296,11 +359,12 @@ module tcon_core #(
     );
 
     mbist u_mbist (
-        .clk            (core_clk),
+        .clk            (core_gclk),
         .rst_n          (core_reset_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .bist_start_sync(bist_start_sync),
+        .bist_start_seen(bist_start_seen),
         .bist_done      (bist_done),
         .bist_fail      (bist_fail),
         .bank_bist_men  (bank_bist_men),
