@@ -165,6 +165,15 @@ repeat those of run 014.
      - n/a
      - n/a
      - n/a
+   * - :doc:`017_idle_gate_trial`
+     - 34a7c35
+     - clock tree to the final layout with the idle gate on the release 1.0 placement, two variants
+     - +0.639 (variant 2)
+     - 0
+     - +0.089 (variant 2)
+     - not read
+     - 0 router markers
+     - as release 1.0
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013
