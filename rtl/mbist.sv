@@ -13,6 +13,7 @@ module mbist (
     input  logic         scan_en,
     input  logic         bist_start_sync,
     output logic         bist_start_seen,
+    output logic         busy,
     output logic         bist_done,
     output logic         bist_fail,
     output logic [7:0]   bank_bist_men,
@@ -360,5 +361,11 @@ module mbist (
 
     assign bist_done = done_q;
     assign bist_fail = fail_q;
+
+    // Work for the idle gate
+    // A run, or a change of test_mode that its history has not taken in yet.
+    // The compare pipeline empties within the idle gate's drain time.
+    assign busy = running || test_mode != test_mode_history[0]
+               || test_mode_history != {FLUSH_CYCLES{test_mode_history[0]}};
 
 endmodule

@@ -80,11 +80,12 @@ module tcon_core #(
     logic parser_busy;
     logic pipeline_busy;
     logic row_busy;
+    logic mbist_busy;
     logic host_busy;
     logic bist_start_sync;
     logic bist_start_seen;
 
-    assign core_active = !ring_rst_n_core || test_mode || parser_busy || pipeline_busy || row_busy
+    assign core_active = !ring_rst_n_core || parser_busy || pipeline_busy || row_busy || mbist_busy
                       || bist_start_sync != bist_start_seen;
 
     idle_control #(
@@ -105,7 +106,7 @@ module tcon_core #(
         .gated_clk  (north_gclk)
     );
 
-    assign host_active = !ring_rst_n_host || test_mode || host_busy;
+    assign host_active = !ring_rst_n_host || host_busy;
 
     idle_control #(
         .DRAIN_CYCLES(4)
@@ -365,6 +366,7 @@ module tcon_core #(
         .scan_en        (scan_en),
         .bist_start_sync(bist_start_sync),
         .bist_start_seen(bist_start_seen),
+        .busy           (mbist_busy),
         .bist_done      (bist_done),
         .bist_fail      (bist_fail),
         .bank_bist_men  (bank_bist_men),
