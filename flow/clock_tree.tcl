@@ -72,7 +72,41 @@ foreach entry $registers {
 }
 lappend taps $group
 
+# The branch starts at the pad, or at the gate of its own that the
+# registers sit behind, which stays beside the pad.
 set pad_net [[pad_pin $clock_port p2c] getNet]
+set branch_net $pad_net
+set source [driver [[[lindex $registers 0 0] findITerm CLK] getNet]]
+while {$source ne "NULL" && [is_repeater [$source getInst]]} {
+    set source [driver [[lindex [signal_inputs [$source getInst]] 0] getNet]]
+}
+if {$source ne "NULL" && [string match *lgcp* [[[$source getInst] getMaster] getName]]} {
+    set branch_net [$source getNet]
+    puts "Early branch of $clock_port from [[$source getInst] getName]"
+
+}
+
+# Root gates
+# The tree builder takes each gate at the root for a leaf and may feed it
+# through cells that it uses to delay the always-on registers. The gates that
+# the floorplan locked beside the pad go back onto the pad's net, and cells
+# that drive nothing else go.
+set root_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+        lappend root_gates $inst
+    }
+}
+foreach inst $root_gates {
+    set gate_clock [$inst findITerm CLK]
+    set fed_by [$gate_clock getNet]
+    if {[$fed_by getId] != [$pad_net getId]} {
+        $gate_clock disconnect
+        prune $fed_by
+        $gate_clock connect $pad_net
+        puts "Root gate [$inst getName] on the pad's net"
+    }
+}
 lassign [center [pad_pin $clock_port p2c]] x y
 set stops {}
 foreach group $taps {
@@ -93,7 +127,7 @@ foreach group $taps {
 # Branch
 # The registers leave their tree leaves, whose emptied cells go. A register
 # clocked on the falling edge gets an inverter of its own beside it.
-set source_net $pad_net
+set source_net $branch_net
 set branch_cells {}
 foreach stop $stops {
     lassign $stop x y group

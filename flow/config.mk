@@ -84,13 +84,19 @@ export PLACE_DIR = $(DESIGN_BUILD_DIR)/place
 # The cells' fanout limit of 8 binds the leaves of the tree too. The trunk
 # from the west pad to the far corner runs about 6 mm: with buffers every
 # 160 um the tree took 4.2 ns, over the 3.5 ns that the budgets allow, and
-# with 600 um and a skew bound of 0.2 ns 3.0 ns. Without the bound the
+# with 600 um and a skew bound of 0.2 ns 3.0 ns. The idle gate and its feed
+# add about 0.43 ns at the root, and at 600 um the tree then took 3.69 ns;
+# hops of 1000 um save two trunk stages and give 3.18 ns. Without the bound the
 # builder spends skew on timing and the tree comes later. The flow's own
 # repair after the tree is skipped, since clock_tree.tcl first hangs the
 # north output registers on their early branch and reads the constraints
 # again with propagated clocks. SDC_FILE is gone by then.
+# The idle gates at the root of core_clk go beside the clock pad before the
+# tree is built, so that the tree starts there.
+export PRE_CTS_TCL = $(FLOW_DIR)/root_gates.tcl
+export ROOT_GATE_HALO = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-	-distance_between_buffers 600 -max_skew 0.2
+	-distance_between_buffers 1000 -max_skew 0.2
 export CTS_LATENCY_LIMIT = 3.5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
