@@ -11,6 +11,11 @@ fixed plan was worked through a second time, and DR-16 to DR-19 by reading the
 signed-off 32-window chip of run 012 and its sources. Those four re-opened the
 RTL freeze once, and the RTL was frozen again at commit 6007640.
 
+Release 1.1 adds idle gates at the roots of the clock trees. Its plan was
+reviewed in the same way before the design work (DR-21 to DR-23), and the
+changed specification once more by a reviewer who had no part in it and read
+only the requirements and the specification (DR-24 to DR-30).
+
 The budgets that were recomputed and held are the 61 pads, the 4.38 mm2 of
 macros in a 3.1 mm core at 52% utilization with 40 um halos, the SRAMs' clock
 to data times at the slow corner, the 1.6% IR limit at power-virus power, the
@@ -300,3 +305,119 @@ The two assertions named below are checked in every run.
        run fails with 15 errors (simulator, commit 34a7c35), and the
        sign-off's mutants check catches that mutant (run 015)
      - closed, the named run passes
+   * - DR-21
+     - Release 1.1. At power-up the board releases ``core_rst_n`` first and
+       ``host_rst_n`` 1 ms later. If the idle gate closed after the
+       clearing pass while the ring reset was still asserted on the core
+       side, the core side's release synchronizer would get no edge,
+       ``host_ready`` would stay low, no byte could arrive and the gate
+       would never open again. The same would follow any host reset while
+       the label idles.
+     - high
+     - The ring and core reset synchronizers and the core half of the flush
+       handshake are always-on. The gate is open while the ring reset is
+       asserted on the core side and for the drain time after it, and the
+       parser leaves rest as soon as it sees the host's reset state, so it
+       waits in its flush steps with the gate open.
+     - the idle gates' bench: ``host_reset_idle``, ``late_host_release``,
+       ``first_byte``
+     - open until the bench runs in the sign-off
+   * - DR-22
+     - Release 1.1. The kit's gate cell has drive 1, so it needs the tree's
+       root buffer behind it. The two stages cost an estimated 0.3 to
+       0.45 ns at the slow corner, against a margin of 3.5 - 3.044 =
+       0.456 ns.
+     - medium
+     - Both stages count in the insertion budget, which the specification
+       now derives stage by stage. A trial tree on the release 1.0
+       placement gave the figure before the RTL freeze (3.373 ns, run 017).
+       In the 1.1 build the tree builder fed the gate through a small buffer
+       and spent 0.69 ns more; the gates now go back onto the pad's net
+       after the tree, and the trunk takes 1000 um hops.
+     - the own insertion check on the routed 1.1 chip, run 017
+     - open until the routed 1.1 chip is signed off
+   * - DR-23
+     - Release 1.1. If the always-on registers branch off at the pad, their
+       leaves arrive about 3 ns before the gated ones. Reset release, the
+       synchronized write pointer and ``bist_start`` would then launch
+       almost 3 ns early into gated registers, removal and hold would fail,
+       and a scan chain passing from an always-on register to a gated one
+       would fail shift hold.
+     - medium
+     - The always-on leaves are balanced with the gated leaves as one skew
+       group for each clock, and the always-on to gated paths are named in
+       the specification and timed for hold and removal at both corners.
+     - sign-off slack in func, shift and bist at every corner, the scan
+       shift check on the routed 1.1 chip, run 017 (removal +0.221 ns and
+       hold +0.216 ns at the fast corner on the trial tree)
+     - open until the routed 1.1 chip is signed off
+   * - DR-24
+     - Release 1.1 specification, second review. The insertion budget was
+       claimed, not derived, and the text still put the tree's root in the
+       center column, where the drive-1 gate would have had to drive 865 um
+       of trunk wire (about 1.1 ns more, 4.1 ns in all). The early branch
+       budget of the north outputs was not checked again with a gate in it.
+     - serious
+     - The gates and root buffer stand together in the rows above the west
+       bank column, next to the pad, and the specification gives the
+       insertion stage by stage and the north outputs' slack with the gate.
+     - the own insertion check and the north outputs' report of the routed
+       chip (run 018)
+     - open until the routed 1.1 chip is signed off
+   * - DR-25
+     - The specification still said that the macros' BIST clock pins take
+       the ungated clock. Left on the pad's side of the gate, a tree to all
+       11 macros would toggle while idle, about 0.2 mW.
+     - minor
+     - The BIST clock pins take ``core_clk`` behind the core idle gate,
+       which is open while BIST works, and the specification says so.
+     - ``bist`` and ``bist_from_idle`` runs; idle power of run 018
+     - closed in the RTL and the text
+   * - DR-26
+     - Always-on and gated leaves split at the pad, so their paths get no
+       common-path credit under the 5% derate: about 0.3 ns of setup and
+       0.15 ns of hold pessimism that release 1.0's paths did not carry.
+     - minor
+     - The specification says where the trees split, and the flow repairs
+       hold on these paths like any other.
+     - sign-off slack at every corner
+     - open until the routed 1.1 chip is signed off
+   * - DR-27
+     - With ``test_mode`` opening the idle gates in capture and BIST, no
+       production test would ever see their enables act. A die with a
+       stuck enable would pass scan and BIST and then never wake, or never
+       sleep.
+     - minor
+     - The gates open for BIST work (a run, or a ``test_mode`` change not
+       yet in the history) and not for ``test_mode`` itself, so in capture
+       they follow their enables like the unit gates.
+     - ``bist`` and the idle gates' bench; the sign-off's mutants check
+     - closed in the RTL
+   * - DR-28
+     - ``test_mode`` reaches the gates' enables and the history register
+       without a synchronizer. Changed while the clock runs, it can cut a
+       pulse on the whole core tree.
+     - minor
+     - The interface specification makes ``test_mode`` static: the tester
+       changes it only while ``core_clk`` is stopped or the core is in
+       reset.
+     - text only; the locked bench changes it only in reset
+     - closed in the text
+   * - DR-29
+     - A host reset held low while the label idles keeps the core gate open,
+       because the parser waits in its flush steps, so idle power goes back
+       to the release 1.0 figure.
+     - minor
+     - The interface specification tells the board to release
+       ``host_rst_n`` before the label idles. The parser is not changed.
+     - text only
+     - closed in the text; a held host reset still costs power
+   * - DR-30
+     - The specification did not say whether ``since_start`` wraps or
+       stops, nor what ``since_last`` counts, so the opening rule could not
+       be verified.
+     - minor
+     - Both counters are defined: ``since_start`` stops at 2^24 - 1 and
+       ``since_last`` at 31.
+     - ``workload`` and ``random`` runs with frame periods
+     - closed in the text

@@ -94,7 +94,8 @@ cell's inside pin.
      - in
      - east
      - static
-     - 0 in functional mode, 1 in scan and memory BIST.
+     - 0 in functional mode, 1 in scan and memory BIST. Changes only while
+       ``core_clk`` is stopped or ``core_rst_n`` is low.
    * - ``scan_en``
      - in
      - east
@@ -198,6 +199,10 @@ cycles, no panel output), flushes the ring, and then raises ``host_ready``
 through the same handshake. The pixel state after a core reset is color 0,
 idle, charge 0, empty queue. Frames stay blocked until a complete waveform load
 has been received.
+
+A host reset that is held low keeps the core clocked at its running power,
+because the core waits for the host's flush request. Release ``host_rst_n``
+before the label idles.
 
 The testbench checks each reset alone in mid-traffic, and that the first packet
 sent once ``host_ready`` rises again is parsed correctly.

@@ -123,9 +123,10 @@ Memories
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - waveform table of each lane, same contents
 
-A_DLY and B_DLY are tied to 1. The BIST clock pins take the ungated
-``core_clk`` and BIST_EN takes ``test_mode``, so the ring's write port is
-clocked by ``core_clk`` in bist mode with no clock mux. The macros' read data is
+A_DLY and B_DLY are tied to 1. The BIST clock pins take ``core_clk``
+behind the core's idle gate (see `Idle gates`_), which is open while BIST
+works, and BIST_EN takes ``test_mode``. So the ring's write port is clocked by
+``core_clk`` in bist mode with no clock mux. The macros' read data is
 captured in a register placed at the macro, with no logic in between, because
 the 2048x64 bank needs 9.0 ns from clock to data at the slow corner.
 
@@ -418,7 +419,7 @@ Memory BIST
 ``mbist`` drives one shared bus for each macro kind, and each macro's own
 memory enable. Read data comes back from the registers at the macros, two
 cycles after the read request, as in functional mode. The output registers
-run on the ungated clock in bist mode.
+run on their own gates in bist mode, as described under `Clock gating`_.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +458,7 @@ in reset, so every register behind it takes its reset value. The gates' test
 enable is ``scan_en``, so every register shifts in scan.
 
 The functional gates do not take ``test_mode``. In BIST the macros run from
-the free core clock at their BIST clock pins, and the only functional registers
+the core clock at their BIST clock pins, and the only functional registers
 that BIST needs are the output registers at the macros. Each state bank and
 each waveform table therefore has a gate of its own on its output register. In
 the functional mode it opens together with its column's gate (or the lanes'
@@ -514,10 +515,43 @@ The north output registers keep their early branch from the pad, now behind a
 gate of their own at its head. They hold their levels while the chip idles,
 because every register that feeds them sits behind ``u_core_idle``.
 
+The insertion budget of core_clk, at the slow corner with the 5% derate and
+extracted wires, counted from the clock's edge at the port as the own check
+counts it (run 018, the path to a scheduler register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay (ns)
+   * - board driver into the pad
+     - 0.152
+   * - clock pad
+     - 0.158
+   * - ``u_core_idle`` (drive 1, into the root buffer beside it)
+     - 0.281
+   * - root buffer (``buf_16``)
+     - 0.188
+   * - trunk and leaf buffers, 13 stages with hops of up to 1000 um
+     - 1.871
+   * - to this register
+     - 2.650
+   * - latest register of the tree, an always-on one
+     - 2.767
+   * - limit
+     - 3.5
+
+The gate and the root buffer cost 0.47 ns together. The trunk was built with
+hops of 600 um in release 1.0, and with the gate in front of it that took
+3.69 ns; longer hops save two stages. The north gate adds about 0.35 ns to the
+early branch (0.93 to 1.71 ns), which leaves the gate controls and the source
+bus 0.77 ns of setup slack or more at the slow corner.
+
 The always-on registers are those that must see an event while the gates are
-closed, and the frame period counter, which must count on through an idle
-stretch so that a frame period written after it still counts from the last
-frame start.
+closed, and the frame period counter ``since_start``, which must count on
+through an idle stretch so that a frame period written after it still counts
+from the last frame start. It counts the cycles since the last frame start and
+stops at 2^24 - 1, which is at least every period that can be written.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +614,8 @@ a drain time of 8 cycles after the last such cycle:
 
 - the core is in reset (the drain counter is set to its full count at once),
   or the ring reset is asserted on the core side;
-- ``test_mode`` is high, which covers BIST and scan capture;
+- the BIST controller works: a run is going on, or ``test_mode`` has changed
+  and its six-cycle history has not yet taken the change in;
 - the parser is not at rest: it is not waiting for a header, a word is in the
   ring (the synchronized write pointer, or its register, differs from the
   read pointer), the free pointer has steps left, or the flush request or
@@ -590,13 +625,14 @@ a drain time of 8 cycles after the last such cycle:
   transition, a queued target that can start, a staged window or a recheck),
   a table scan is starting or running or its result is pending, a window is
   staged or active or holds ring words, or ``since_last`` has not reached its
-  end value of 31;
+  end value of 31. ``since_last`` counts the cycles since the last pair left
+  the pair sequence and stops at 31; the gap rule between passes reads it;
 - the row output is in a burst or in the last row's tail;
 - the synchronized ``bist_start`` differs from the BIST controller's
   start-edge register.
 
 ``u_host_idle`` is open while the host side is in reset or the ring reset is
-asserted on the host side, while ``test_mode`` is high, and while the link is
+asserted on the host side, and while the link is
 not at rest: a byte is at the pad register, the link is not in its run state,
 a word is partly packed or being written, ``host_ready`` is low, the core is
 seen down, or the flush acknowledge is seen high. Its drain time is 4 cycles.
@@ -653,17 +689,28 @@ acknowledged. So when the board releases ``host_rst_n`` long after
 and the flush and ``host_ready`` follow as in a running chip. The ring reset
 opens both gates, each for its drain time after its own release.
 
-In scan shift ``scan_en`` opens every gate through its test enable. In
-capture and in BIST ``test_mode`` opens both idle gates. The BIST
-controller's own gate and the output-register gates of the macros then work
-as described above.
+In scan shift ``scan_en`` opens every gate through its test enable. In capture
+the idle gates follow their enables like any unit gate, so a stuck enable shows
+in the scan test. In BIST the core gate opens for the run and for the six
+cycles after ``test_mode`` falls, and the BIST controller's own gate and the
+output-register gates of the macros work as described above. ``test_mode`` is
+a static pin: the tester changes it only while ``core_clk`` is stopped or the
+core is in reset, because it reaches the gates' enables and the history
+register without a synchronizer.
+
+A host reset that is held keeps the core gate open, since the parser waits in
+its flush steps for the host's request. The board should therefore not park
+the link in reset while the label idles (see :doc:`interface`).
 
 Always-on to gated paths
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The always-on leaves of each clock are balanced with its gated leaves as one
-skew group, so these paths see no more skew than the paths between free and
-gated registers did in release 1.0. They are timed as ordinary paths, with no
+skew group. The two parts of each tree split at the clock pad, so, unlike the
+free and gated registers of release 1.0, these paths share almost no clock
+path and get no credit for a common one under the 5% derate: about 0.3 ns of
+setup and 0.15 ns of hold pessimism that the other paths of the core do not
+carry. The flow repairs hold on them like on any path. They are timed as ordinary paths, with no
 exception, for setup at the slow corner and for hold and removal at the fast
 corner:
 
@@ -814,9 +861,11 @@ cells. Supply pads are spread between the signal groups of each side. No pad is
 placed between the north-west corner and ``core_clk`` or ``gate_start``, so the
 clock pad and the gate-control pads sit on either side of that corner.
 
-The core clock tree has its root in the center column. The early branch for the
-north output registers (see `Timing budgets`_) leaves the clock pad directly
-and runs along the north edge, above the west bank column.
+The core clock tree has its root at the west edge, in the rows above the west
+bank column next to the clock pad, where the idle gate and the root buffer sit.
+The early branch for the north output registers (see `Timing budgets`_) leaves
+the clock pad through a gate of its own beside the idle gate and runs along
+the north edge, above the west bank column.
 
 Power
 -----
