@@ -20,7 +20,10 @@ package tcon_probe_pkg;
   localparam int GATE_ACTIVE = 14;
   localparam int GATE_ROW = 15;
   localparam int GATE_BIST = 16;
-  localparam int GATE_COUNT = 17;
+  localparam int GATE_CORE_IDLE = 17;
+  localparam int GATE_NORTH = 18;
+  localparam int GATE_HOST_IDLE = 19;
+  localparam int GATE_COUNT = 20;
 
   localparam int MACRO_BANK = 0;
   localparam int MACRO_WAVE = 8;
@@ -32,7 +35,7 @@ package tcon_probe_pkg;
       "bank 0 output register", "bank 1 output register", "bank 2 output register", "bank 3 output register",
       "bank 4 output register", "bank 5 output register", "bank 6 output register", "bank 7 output register",
       "table 0 output register", "table 1 output register", "west column", "east column", "lanes",
-      "match", "active set", "row output", "BIST controller"};
+      "match", "active set", "row output", "BIST controller", "core idle", "north output", "host idle"};
   int gate_probes[GATE_COUNT] = '{default: 0};
   longint gate_pulses[GATE_COUNT] = '{default: 0};
   int macro_probes[MACRO_PORTS] = '{default: 0};
@@ -103,6 +106,12 @@ package tcon_probe_pkg;
       return GATE_ROW;
     if (find_text(name, "u_mbist.u_gate") >= 0)
       return GATE_BIST;
+    if (find_text(name, "u_core.u_core_idle.u_gate") >= 0)
+      return GATE_CORE_IDLE;
+    if (find_text(name, "u_core.u_north_gate") >= 0)
+      return GATE_NORTH;
+    if (find_text(name, "u_core.u_host_idle.u_gate") >= 0)
+      return GATE_HOST_IDLE;
     return -1;
   endfunction
 
@@ -204,6 +213,7 @@ endmodule
 
 module ring_probe (
     input logic       A_CLK,
+    input logic       B_CLK,
     input logic       A_MEN,
     input logic       A_WEN,
     input logic [8:0] A_ADDR,
@@ -224,8 +234,15 @@ module ring_probe (
   initial index = register_macro($sformatf("%m"));
 
   always @(posedge A_CLK)
-    if (index >= 0 && A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_WEN === 1'b1)
-      ring_write(A_ADDR);
+    if (index >= 0) begin
+      macro_clock_pulses[MACRO_RING_WRITE]++;
+      if (A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_WEN === 1'b1)
+        ring_write(A_ADDR);
+    end
+
+  always @(posedge B_CLK)
+    if (index >= 0)
+      macro_clock_pulses[MACRO_RING_READ]++;
 
   always @(posedge A_BIST_CLK)
     if (index >= 0 && A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1)
@@ -260,6 +277,7 @@ bind RM_IHPSG13_1P_512x64_c2_bm_bist macro_probe u_macro_probe (
 
 bind RM_IHPSG13_2P_512x32_c2_bm_bist ring_probe u_ring_probe (
     .A_CLK     (A_CLK),
+    .B_CLK     (B_CLK),
     .A_MEN     (A_MEN),
     .A_WEN     (A_WEN),
     .A_ADDR    (A_ADDR),
@@ -276,7 +294,8 @@ bind RM_IHPSG13_2P_512x32_c2_bm_bist ring_probe u_ring_probe (
 // enabled, judged once a core cycle at its falling edge, when no gate output
 // moves. A netlist whose cells are written out inline shows no gate cell; the
 // column and lanes gates are then judged at the clock pins of the banks and
-// tables that they drive, and the other gates are left unjudged.
+// tables that they drive, the idle gates at the ring's read and write clocks,
+// and the other gates are left unjudged.
 module gate_monitor (
     input logic core_clk,
     input logic core_rst_n,
@@ -316,6 +335,10 @@ module gate_monitor (
   logic start_before = 1'b0;
   logic done_before = 1'b0;
   bit bist_window = 0;
+  int bist_run_cycles = 0;
+
+  // The start pin's synchronizer and start-edge register come first
+  localparam int BIST_SYNC_CYCLES = 4;
   int bist_step = 0;
   bit [3:1] bist_steps_seen = '0;
 
@@ -333,9 +356,15 @@ module gate_monitor (
   longint frame_to = -1;
   longint frame_pulses[GATE_COUNT];
 
+  // Panel pins, read as the panel monitor reads them
+  logic [12:0] panel_pins = '0;
+  logic src_clk_sample = 1'b0;
+  logic src_clk_before = 1'b0;
+  bit core_pulsed_before = 0;
+
   function automatic bit frame_gate(int gate);
     return gate < GATE_WAVE_READ + 2 || gate == GATE_WEST || gate == GATE_EAST || gate == GATE_LANES
-        || gate == GATE_MATCH || gate == GATE_ROW;
+        || gate == GATE_MATCH || gate == GATE_ROW || gate == GATE_CORE_IDLE || gate == GATE_NORTH;
   endfunction
 
   function automatic int column_gate(int bank);
@@ -343,7 +372,7 @@ module gate_monitor (
   endfunction
 
   // Either every gate cell carries a probe, or none does and the macros'
-  // clock pins stand in for the column and lanes gates
+  // clock pins stand in for the column, lanes and idle gates
   function automatic void check_probes();
     int found = 0;
     for (int i = 0; i < MACRO_PORTS; i++)
@@ -358,7 +387,9 @@ module gate_monitor (
       gate_visible[GATE_WEST] = 1;
       gate_visible[GATE_EAST] = 1;
       gate_visible[GATE_LANES] = 1;
-      note("no clock gate cell in the design: the column and lanes gates are judged at the macros' clock pins, the match, active set, row output, BIST controller and output-register gates are not judged");
+      gate_visible[GATE_CORE_IDLE] = 1;
+      gate_visible[GATE_HOST_IDLE] = 1;
+      note("no clock gate cell in the design: the column, lanes and idle gates are judged at the macros' clock pins, the match, active set, row output, BIST controller, north output and output-register gates are not judged");
     end else begin
       for (int i = 0; i < GATE_COUNT; i++)
         if (gate_probes[i] != 1)
@@ -374,10 +405,13 @@ module gate_monitor (
     probes_ready = 1;
   endfunction
 
-  // The banks of a column run on its gate, and both tables on the lanes'
-  function automatic void take_pulses(ref bit pulsed[GATE_COUNT]);
+  // The banks of a column run on its gate, and both tables on the lanes'.
+  // Returns whether any macro clock pin behind the core idle gate was clocked.
+  function automatic bit take_pulses(ref bit pulsed[GATE_COUNT]);
     bit bank_clocked[8];
     bit table_clocked[2];
+    bit ring_clocked[2];
+    bit macro_clocked = 0;
     for (int i = 0; i < GATE_COUNT; i++) begin
       pulsed[i] = gate_pulses[i] != seen[i];
       seen[i] = gate_pulses[i];
@@ -390,10 +424,16 @@ module gate_monitor (
       table_clocked[t] = macro_clock_pulses[MACRO_WAVE + t] != clocks_seen[MACRO_WAVE + t];
       clocks_seen[MACRO_WAVE + t] = macro_clock_pulses[MACRO_WAVE + t];
     end
+    for (int r = 0; r < 2; r++) begin
+      ring_clocked[r] = macro_clock_pulses[MACRO_RING_WRITE + r] != clocks_seen[MACRO_RING_WRITE + r];
+      clocks_seen[MACRO_RING_WRITE + r] = macro_clock_pulses[MACRO_RING_WRITE + r];
+    end
     if (!gate_visible[GATE_MATCH]) begin
       pulsed[GATE_WEST] = bank_clocked[0];
       pulsed[GATE_EAST] = bank_clocked[4];
       pulsed[GATE_LANES] = table_clocked[0];
+      pulsed[GATE_CORE_IDLE] = ring_clocked[1];
+      pulsed[GATE_HOST_IDLE] = ring_clocked[0];
     end
     for (int b = 0; b < 8; b++)
       if (bank_clocked[b] != pulsed[column_gate(b)])
@@ -406,6 +446,11 @@ module gate_monitor (
     for (int i = 0; i < GATE_COUNT; i++)
       if (pulsed[i])
         counts[i]++;
+    foreach (bank_clocked[b])
+      macro_clocked |= bank_clocked[b];
+    foreach (table_clocked[t])
+      macro_clocked |= table_clocked[t];
+    return macro_clocked || ring_clocked[1];
   endfunction
 
   // The set of macros with a BIST enable: none, banks 0, 2, 4 and 6, banks
@@ -439,10 +484,11 @@ module gate_monitor (
 
   // Every gate runs while the core is held in reset, so that the registers
   // behind it take their reset values. The active set's gate is left out:
-  // its registers have no reset value.
+  // its registers have no reset value. The host idle gate follows the host
+  // reset, and is judged on host_clk.
   function automatic void check_reset(bit pulsed[GATE_COUNT]);
     for (int i = 0; i < GATE_COUNT; i++)
-      if (gate_visible[i] && i != GATE_ACTIVE && !pulsed[i])
+      if (gate_visible[i] && i != GATE_ACTIVE && i != GATE_HOST_IDLE && !pulsed[i])
         fail($sformatf("%s clock gate closed during the core reset", gate_names[i]));
     reset_cycles_checked++;
   endfunction
@@ -464,12 +510,19 @@ module gate_monitor (
                        read_before[MACRO_WAVE + t]));
   endfunction
 
-  // In BIST the controller's gate runs, and no unit gate opens except the
-  // columns' and the lanes' for the clearing pass after the reset
+  // In a BIST run the controller's gate and the core idle gate run, and no
+  // unit gate opens except the columns' and the lanes' for the clearing pass
+  // after the reset. The idle gates follow BIST's work, not test_mode, so
+  // outside a run they may rest.
   function automatic void check_bist(bit pulsed[GATE_COUNT], bit enabled[MACRO_PORTS]);
     int group = bist_group(enabled);
-    if (gate_visible[GATE_BIST] && !pulsed[GATE_BIST])
-      fail("BIST controller's clock gate closed in test mode");
+    if (bist_window && bist_run_cycles >= BIST_SYNC_CYCLES) begin
+      if (gate_visible[GATE_BIST] && !pulsed[GATE_BIST])
+        fail("BIST controller's clock gate closed in a BIST run");
+      for (int i = GATE_CORE_IDLE; i <= GATE_NORTH; i++)
+        if (gate_visible[i] && !pulsed[i])
+          fail($sformatf("%s clock gate closed in a BIST run", gate_names[i]));
+    end
     for (int i = GATE_MATCH; i <= GATE_ROW; i++)
       if (gate_visible[i] && pulsed[i])
         fail($sformatf("%s clock gate open in test mode", gate_names[i]));
@@ -490,6 +543,34 @@ module gate_monitor (
       end
     end
     bist_cycles_checked++;
+  endfunction
+
+  // The core idle gate runs whenever anything behind it works: a unit gate,
+  // a macro clock or a panel output. The north gate shares its enable. A
+  // src_clk edge comes at the falling edge after the north gate's pulse, so
+  // it is held against the cycle before.
+  function automatic void check_core_gate(bit pulsed[GATE_COUNT], bit macro_clocked, bit panel_moved,
+                                          bit src_clk_moved);
+    string work = "";
+    if (gate_visible[GATE_CORE_IDLE] && gate_visible[GATE_NORTH]
+        && pulsed[GATE_CORE_IDLE] != pulsed[GATE_NORTH])
+      fail(pulsed[GATE_CORE_IDLE] ? "core idle clock gate ran while the north output gate stood"
+           : "north output clock gate ran while the core idle gate stood");
+    if (!gate_visible[GATE_CORE_IDLE])
+      return;
+    if (src_clk_moved && !core_pulsed_before)
+      fail("src_clk moved after a cycle in which the core idle clock gate stood");
+    if (pulsed[GATE_CORE_IDLE])
+      return;
+    for (int i = 0; i < GATE_CORE_IDLE; i++)
+      if (gate_visible[i] && pulsed[i])
+        work = {work, " ", gate_names[i], " gate,"};
+    if (macro_clocked)
+      work = {work, " macro clock,"};
+    if (panel_moved)
+      work = {work, " panel outputs,"};
+    if (work != "")
+      fail($sformatf("core idle clock gate stood while these ran:%s", work.substr(0, work.len() - 2)));
   endfunction
 
   // Whether the cycles from `from` to now saw no work at all: no panel
@@ -535,20 +616,33 @@ module gate_monitor (
     end
   endfunction
 
+  always @(posedge core_clk) begin
+    src_clk_before = src_clk_sample;
+    src_clk_sample = tcon_tb.src_clk;
+  end
+
   always @(negedge core_clk) begin
     bit pulsed[GATE_COUNT];
     bit enabled[MACRO_PORTS];
     bit read_now[MACRO_PORTS];
+    bit macro_clocked;
+    logic [12:0] pins;
+    bit panel_moved;
 
     if (!probes_ready)
       check_probes();
-    take_pulses(pulsed);
+    macro_clocked = take_pulses(pulsed);
     for (int i = 0; i < MACRO_PORTS; i++) begin
       enabled[i] = bist_enables[i] != enables_seen[i];
       read_now[i] = bist_reads[i] != reads_seen[i];
       enables_seen[i] = bist_enables[i];
       reads_seen[i] = bist_reads[i];
+      macro_clocked |= enabled[i];
     end
+    pins = {tcon_tb.src_data, tcon_tb.src_latch, tcon_tb.src_enable, tcon_tb.gate_start, tcon_tb.gate_step,
+            tcon_tb.gate_enable};
+    panel_moved = pins !== panel_pins;
+    panel_pins = pins;
 
     // Levels that decide which checks apply
     if (core_rst_n !== 1'b1) begin
@@ -576,8 +670,11 @@ module gate_monitor (
     end
 
     // BIST runs, from the start pin's rise to bist_done's
+    if (bist_window)
+      bist_run_cycles++;
     if (bist_start === 1'b1 && start_before !== 1'b1) begin
       bist_window = 1;
+      bist_run_cycles = 0;
       bist_step = 0;
       bist_steps_seen = '0;
     end
@@ -603,6 +700,11 @@ module gate_monitor (
     end
     read_before = read_now;
 
+    // The core reset clears the panel outputs without a clock edge
+    if (run_cycles >= 2)
+      check_core_gate(pulsed, macro_clocked, panel_moved, src_clk_sample !== src_clk_before);
+    core_pulsed_before = pulsed[GATE_CORE_IDLE];
+
     // Frames and idle stretches in functional mode
     if (frames_started != frames_seen) begin
       frames_seen = frames_started;
@@ -620,3 +722,66 @@ module gate_monitor (
   end
 
 endmodule
+
+// The host idle gate, judged at every host_clk edge from the pins of the chip
+module host_gate_monitor (
+    input logic host_clk,
+    input logic host_rst_n,
+    input logic host_valid,
+    input logic host_ready
+);
+
+  import tcon_tb_pkg::*;
+  import tcon_probe_pkg::*;
+
+  bit started = 0;
+  bit at_cell = 0;
+  longint pulses_seen = 0;
+  longint writes_seen = 0;
+  bit taken = 0;
+  bit taken_before = 0;
+  bit reset = 0;
+  bit reset_before = 0;
+
+  always @(posedge host_clk) begin
+    taken_before = taken;
+    reset_before = reset;
+    taken = host_rst_n === 1'b1 && host_valid === 1'b1 && host_ready === 1'b1;
+    reset = host_rst_n === 1'b0;
+  end
+
+  // The ring's write clock is the gate's output. Without a gate cell it
+  // stands in for the gate. The pad registers run on the free clock, so the
+  // first byte after an idle stretch is taken with the gate closed, and the
+  // packer takes it at the next edge. That edge must pass.
+  always @(negedge host_clk) begin
+    bit pulsed;
+    bit ring_clocked;
+    if (!started) begin
+      at_cell = gate_probes[GATE_HOST_IDLE] == 1;
+      pulses_seen = gate_pulses[GATE_HOST_IDLE];
+      writes_seen = macro_clock_pulses[MACRO_RING_WRITE];
+      started = 1;
+    end else begin
+      ring_clocked = macro_clock_pulses[MACRO_RING_WRITE] != writes_seen;
+      pulsed = at_cell ? gate_pulses[GATE_HOST_IDLE] != pulses_seen : ring_clocked;
+      pulses_seen = gate_pulses[GATE_HOST_IDLE];
+      writes_seen = macro_clock_pulses[MACRO_RING_WRITE];
+      if (ring_clocked != pulsed)
+        fail(ring_clocked ? "ring write clock ran while the host idle clock gate stood"
+             : "host idle clock gate ran while the ring write clock stood");
+      if (!pulsed && reset && reset_before)
+        fail("host idle clock gate closed during the host reset");
+      if (!pulsed && taken_before)
+        fail("host idle clock gate closed at the host_clk edge after a byte was taken at the pads");
+    end
+  end
+
+endmodule
+
+bind onitsha_tcon host_gate_monitor u_host_gate_monitor (
+    .host_clk  (host_clk),
+    .host_rst_n(host_rst_n),
+    .host_valid(host_valid),
+    .host_ready(host_ready)
+);
