@@ -174,6 +174,15 @@ repeat those of run 014.
      - not read
      - 0 router markers
      - as release 1.0
+   * - :doc:`018_idle_gates`
+     - 1f2458a
+     - release 1.1 RTL with idle gates, routed, power of four runs
+     - +0.661
+     - 0
+     - +0.086
+     - none
+     - 0 router markers
+     - 28,554 cells at synthesis
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013
