@@ -121,6 +121,29 @@ fast corner.
      - +0.909 (sign-off)
      - +0.072 (sign-off)
 
+   * - Run 018, release 1.1: the idle gates and the core tree's root buffer
+       at the west edge beside the clock pad, a gate at the head of the north
+       outputs' branch, trunk hops of 1000 um (a clock-buffer change). Commit
+       1f2458a with the flow of 5ec9357, 51.8 mW analysed.
+     - 2.804
+     - 2.711
+     - * VDD 1 (2073.6, 2071.4), 2.804 mV: ``u_lane_1``, ``u_scheduler`` and
+         the datapath, an inv_8 of the ``u_gate_lanes`` tree at 3.4 um. No
+         macro within 100 um, ``u_wave_1`` 548 um away.
+       * VDD 2 (1875.8, 1814.4), 2.735 mV: ``u_windows``, an inv_16 of the
+         core tree at 5.4 um.
+       * VDD 3 (1690.6, 2086.6), 2.731 mV: the middle of the core.
+       * VSS 1 (2132.6, 2090.3), 2.711 mV: ``u_lane_1`` and ``u_lane_0``.
+       * VSS 2 (1821.6, 2286.9), 2.637 mV: ``u_row_output`` and the
+         datapath.
+       * VSS 3 (1830.7, 1394.8), 2.415 mV: ``u_windows`` and ``u_parser``.
+       * At the root, the idle gate reads 1.277 mV on VDD and 1.318 mV on
+         VSS, the root buffer 1.311 and 1.583 mV, and the worst node within
+         100 um of them 1.367 and 1.583 mV, under 60% of each rail's worst.
+         Under the BIST activity the same nodes read 1.292 and 1.466 mV.
+     - +0.661
+     - +0.086
+
 Runs 010 and 012 take the IR outputs of ``make power``. Run 013's come from a
 sign-off run of the ir check on the virus run of the build of commit 2350f13,
 with the feed points of the new pad ring.
@@ -230,6 +253,9 @@ and the crosses are the hot spots in the order of the table.
    * - 013
      - .. image:: ir/013_virus_VDD.png
      - .. image:: ir/013_virus_VSS.png
+   * - 018
+     - .. image:: ir/018_virus_VDD.png
+     - .. image:: ir/018_virus_VSS.png
 
 Reading the maps
 ----------------
