@@ -14,14 +14,39 @@ and lanes in the center column, the target ring above the south pads](doc/layout
 The routed, sealed and filled chip of release 1.0, commit 34a7c35 (run 015),
 3,880 um square; its layout is the same as that of run 014.
 
-**Status: SIGNOFF PASS, release 1.0.** `make signoff`, run as one call from
-a clean clone of commit 34a7c35, rebuilt the chip from the sources and passed
-the whole sign-off (`signoff run`) of the routed, sealed and filled chip: all
-29 checks that apply, DRC, LVS and lock included, in the modes func, shift and
-bist at the slow, typical and fast corners. The project's own checks (`make
-own-checks`) passed on the same build (run 015). No item is pending.
-`signoff run --release` on the same build also gave SIGNOFF PASS, so release
-1.0 meets the release bars.
+**Status: release 1.0 is signed off (SIGNOFF PASS, commit 34a7c35). Release
+1.1, which adds idle gates at the roots of both clock trees, is built and
+routed but not yet signed off.** The open items of release 1.1 are in
+`tb/pending` and under "Open" below.
+
+## Release 1.1: idle power
+
+The label idles over 99% of its life with the board oscillator running, so
+the idle run's power sets its battery life. Release 1.1 puts an idle gate at
+the root of the core_clk tree, beside the clock pad, and one at the root of
+the host_clk tree, ahead of every register but a small always-on set, plus a
+gate of its own at the head of the north outputs' early branch. The gates open
+in the same cycle as a unit would see work on a free clock, so function and
+throughput are unchanged; the specification's Idle gates section
+(`doc/specification.rst`) gives the always-on set, the opening rule, the
+drain time and the paths between always-on and gated registers.
+
+Figures of release 1.1 come from run 018 (RTL of commit 1f2458a, flow of
+5ec9357): a routed chip and the sign-off's power and ir checks on four bench
+runs, not a whole sign-off. Release 1.0's come from run 015.
+
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) |
+|---|---|---|---|
+| Idle run, standard-cell power (typical corner, own power script) | at most 1.0 mW (release 1.1) | 4.54 mW | 0.719 mW |
+| Idle share of the workload's standard-cell power | at most 15% | 13.6% | 2.1% |
+| core_clk insertion delay from the pad (own check) | at most 3.5 ns | 3.044 ns | 2.767 ns |
+| Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 15,250 (RTL bench) |
+| Memory BIST (`bist_cycles`) | at most 50,000 cycles | 46,087 | 46,087 (RTL bench) |
+| Setup and hold, every mode and corner | closed | +0.909 / +0.072 ns (sign-off) | +0.661 / +0.086 ns (flow's report, func) |
+| Static IR at 1.25 times the virus power | at most 24 mV per rail | 2.704 / 2.634 mV | 2.804 / 2.711 mV |
+| Power virus the highest-power run | highest | 51.16 mW | 53.76 mW, BIST 47.32 mW (other runs not measured yet) |
+| Die | 3,855 to 3,900 um square | 3,880 um | 3,880 um |
+| Whole sign-off | SIGNOFF PASS | PASS | not run yet |
 
 ## Release 1.0
 
@@ -71,7 +96,7 @@ cell) and the 40 um core ring space take 360 um on each side, which gives
 3,879 um, rounded up to 3,880 um. The core is 3,159.84 x 3,160.08 um at
 (360.00, 359.10) um, and the routed chip fills 51.9% of it.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures come from run 015 unless a row says otherwise: `make signoff` from a
 clean clone of commit 34a7c35 ("sign-off" for the `signoff run` inside it,
@@ -208,6 +233,20 @@ versions and the step that each runs.
   extraction.
 
 ## Open
+
+Release 1.1:
+
+- The whole sign-off (`make signoff` from a clean clone) and `signoff run
+  --release` have not yet run on the 1.1 chip, nor the own checks other than
+  the insertion check, nor the power of the eight other bench runs.
+- The idle gates' own bench (host reset while idle, host reset released 1 ms
+  after the core's, a byte in the first cycle after `host_ready` rises, a
+  packet in the cycle that the gate closes, BIST from idle) is not in yet.
+- The router's noise warning on `test_mode` has not been examined.
+- A held host reset keeps the core gate open (DR-29): the interface tells the
+  board to release it before the label idles.
+
+Release 1.0 items that stay open:
 
 - Six mutants survive the pin-level bench, which alone counts at a release.
   Three are in the match stages' clock-gate enable; the others are the ring
