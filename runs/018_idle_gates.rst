@@ -73,5 +73,22 @@ every tree cell below them draws nothing in the idle stretch. The always-on
 registers' delay line is what the tree builder needs to balance them with the
 gated leaves as one skew group (DR-23), so it stays.
 
+The router's noise warning on ``test_mode`` was read on this build. It comes
+from the repair after global routing (RSZ-9971): "Switching neighbours could
+flip 1 net(s) ahead of set or reset pins: _00768_ may move by 0.69 of the
+supply". ``_00768_`` is the net from the ``test_mode`` pad's inner pin, 805 um
+long, to a ``buf_1`` that the repair put in for load. The tree step gives the
+same warning for five nets of the core reset's tree behind
+``u_core_reset.u_bypass``, the longest 318 um. ``test_mode`` selects the pad's
+reset over the synchronized one in ``reset_sync``, reaches the macros'
+BIST_EN and now the BIST controller's history and the idle gate's enable. A
+glitch on it is harmless while the core runs out of reset (both reset inputs
+of the multiplexer are high) and while it is held in reset (both low), but in
+the two cycles of a release it could release part of the core one cycle
+early, and during a functional write it could switch a macro to its BIST
+port. The warning is an estimate of the repair and no sign-off check judges
+crosstalk, so the reading is recorded and the cure the tool names (a stronger
+driver or a buffer at the pad, or space beside the wire) is not yet made.
+
 Not run on this build: the whole sign-off, the own checks other than the
 insertion check, and the power of the other eight bench runs.

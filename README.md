@@ -242,7 +242,10 @@ Release 1.1:
 - The idle gates' own bench (host reset while idle, host reset released 1 ms
   after the core's, a byte in the first cycle after `host_ready` rises, a
   packet in the cycle that the gate closes, BIST from idle) is not in yet.
-- The router's noise warning on `test_mode` has not been examined.
+- The router's noise warning on `test_mode` was examined (run 018): the
+  805 um net from the pad to its first buffer could be disturbed by its
+  neighbours by 0.69 of the supply, by the repair's estimate. No sign-off
+  check judges crosstalk, and the net has not been strengthened yet.
 - A held host reset keeps the core gate open (DR-29): the interface tells the
   board to release it before the label idles.
 
