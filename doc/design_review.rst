@@ -319,9 +319,10 @@ The two assertions named below are checked in every run.
        asserted on the core side and for the drain time after it, and the
        parser leaves rest as soon as it sees the host's reset state, so it
        waits in its flush steps with the gate open.
-     - the idle gates' bench: ``host_reset_idle``, ``late_host_release``,
-       ``first_byte``
-     - open until the bench runs in the sign-off
+     - the idle gates' bench: ``host_reset_idle``, ``late_host_release``
+       (85,000 cycles between the releases, ``host_ready`` up 12 host cycles
+       after the host's), ``first_byte``
+     - closed, the named runs pass (simulator)
    * - DR-22
      - Release 1.1. The kit's gate cell has drive 1, so it needs the tree's
        root buffer behind it. The two stages cost an estimated 0.3 to

@@ -221,9 +221,12 @@ and the ring has room for at least eight more words. At full rate (one byte per
 host cycle) the link carries 12.5 M words per second.
 
 A word enters the ring at the second rising edge of ``host_clk`` after the
-edge that transfers its last byte. The parser takes it at the sixth rising
-edge of ``core_clk`` after that write, or at the seventh when the write
-pointer's synchronizer misses the first edge. This wake latency is the same
+edge that transfers its last byte. The parser takes it at the seventh rising
+edge of ``core_clk`` after that write, or at the eighth when the write
+pointer's synchronizer misses the first edge: two edges through the
+synchronizer, one into the parser's copy of the pointer, one for the read
+request, one for the read and one for the register at the ring, and the word
+is used at the next edge. This wake latency is the same
 whether the chip idles or runs: the core's idle gate opens in the cycle in
 which the synchronized write pointer passes the read pointer, so no byte
 waits for the gate, and ``host_ready`` depends on the ring's room alone.

@@ -239,9 +239,11 @@ Release 1.1:
 - The whole sign-off (`make signoff` from a clean clone) and `signoff run
   --release` have not yet run on the 1.1 chip, nor the own checks other than
   the insertion check, nor the power of the eight other bench runs.
-- The idle gates' own bench (host reset while idle, host reset released 1 ms
-  after the core's, a byte in the first cycle after `host_ready` rises, a
-  packet in the cycle that the gate closes, BIST from idle) is not in yet.
+- At a release only the pin-level bench counts for mutants, and it catches
+  24 of 30 (bar 26). The six survivors change only the enables of clock gates
+  and the idle gates' drain, which no pin can show; the probe bench and the
+  idle gates' bench catch all six. The locked bench cannot change in this
+  job, so `signoff run --release` is expected to fail on mutants.
 - The router's noise warning on `test_mode` was examined (run 018): the
   805 um net from the pad to its first buffer could be disturbed by its
   neighbours by 0.69 of the supply, by the repair's estimate. No sign-off
