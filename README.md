@@ -81,6 +81,11 @@ pinned.
 
 ## RTL freeze and outline
 
+Release 1.1's RTL is frozen at commit **1f2458a**: the idle gates of the
+specification, with the change that the second review asked for (the gates
+open for BIST work, not for `test_mode`). The outline and pads are those of
+release 1.0. What follows is the freeze of release 1.0.
+
 The RTL was frozen again at commit 6007640, once four findings on the
 32-window chip of run 012 had been fixed at their causes (DR-16 to DR-19 in
 `doc/design_review.rst`): `WINDOW_COUNT` is 40, the newest select works in
