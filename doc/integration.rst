@@ -78,8 +78,16 @@ Clocks
      - forwarded by the host with ``host_data`` and ``host_valid``
 
 The two clocks are asynchronous to each other. ``core_clk`` keeps running while
-the label idles, and the chip stops the clocks of its own pixel pipeline, banks
-and tables when no frame is due. ``src_clk`` is made on the
+the label idles. The chip stops its own clocks when nothing is to be done:
+the unit gates stop the pixel pipeline, banks and tables when no frame is due,
+and an idle gate at the root of each clock tree stops everything but a small
+always-on set once the parser, scheduler and row output have been at rest
+for 8 core cycles (4 host cycles on the host side). A word from the host wakes
+the core with no extra latency, so the board needs to do nothing to wake
+the chip. Two board rules keep the idle power low and the gates safe:
+``host_rst_n`` must be released before the label idles, because a held host
+reset keeps the core clocked, and ``test_mode`` changes only while
+``core_clk`` is stopped or ``core_rst_n`` is low. ``src_clk`` is made on the
 falling edge of ``core_clk``, so the duty cycle of ``core_clk`` sets where the
 ``src_clk`` edges fall inside each ``src_data`` byte. Scan shift runs both
 clocks at 20 MHz.
