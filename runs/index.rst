@@ -6,8 +6,8 @@ slow corner for setup and the fast corner for hold, in the flow's own view
 unless the record says sign-off.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``--record`` (``make signoff``), and it holds the figures of run 015, which
-repeat those of run 014.
+``--record`` (``make signoff``), and it holds the figures of run 019, the
+sign-off of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +183,15 @@ repeat those of run 014.
      - none
      - 0 router markers
      - 28,554 cells at synthesis
+   * - :doc:`019_release_1_1_signoff`
+     - 5572050
+     - release 1.1: make signoff from a clean clone, sealed and filled: SIGNOFF PASS, own checks pass
+     - +0.577 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - none
+     - 0 router markers, 0 sign-off DRC markers
+     - 800,472 um2, 52.4%
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013

@@ -11,13 +11,19 @@ clocked at 85 MHz.
 ![Routed chip: eight state banks in two paired columns, the waveform tables
 and lanes in the center column, the target ring above the south pads](doc/layout.png)
 
-The routed, sealed and filled chip of release 1.0, commit 34a7c35 (run 015),
-3,880 um square; its layout is the same as that of run 014.
+The routed, sealed and filled 1.1 chip of run 019 (commit 5572050), 3,880 um
+square; the idle gates sit at the west edge above the west bank column.
 
-**Status: release 1.0 is signed off (SIGNOFF PASS, commit 34a7c35). Release
-1.1, which adds idle gates at the roots of both clock trees, is built and
-routed but not yet signed off.** The open items of release 1.1 are in
-`tb/pending` and under "Open" below.
+**Status: SIGNOFF PASS for release 1.1's chip (run 019).** `make signoff`,
+run as one call from a clean clone of commit 5572050, rebuilt the 1.1 chip
+with its idle gates from the sources and passed the whole sign-off of the
+routed, sealed and filled chip: 29 checks, DRC, LVS and lock included. The
+own checks passed on the same build, and the idle run draws 0.719 mW against
+the release's target of 1.0 mW. `signoff run --release` on that build was
+started but its verdict is not recorded yet, and the pin-level bench catches
+24 of 30 mutants, under the release bar of 26, so release 1.1 is not yet
+declared. The open items are in `tb/pending` and under "Open" below.
+Release 1.0 (commit 34a7c35) stays signed off and buildable.
 
 ## Release 1.1: idle power
 
@@ -31,22 +37,35 @@ throughput are unchanged; the specification's Idle gates section
 (`doc/specification.rst`) gives the always-on set, the opening rule, the
 drain time and the paths between always-on and gated registers.
 
-Figures of release 1.1 come from run 018 (RTL of commit 1f2458a, flow of
-5ec9357): a routed chip and the sign-off's power and ir checks on four bench
-runs, not a whole sign-off. Release 1.0's come from run 015.
+Figures of release 1.1 come from run 019, `make signoff` from a clean clone
+of commit 5572050 (RTL frozen at 1f2458a); release 1.0's from run 015.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) |
 |---|---|---|---|
 | Idle run, standard-cell power (typical corner, own power script) | at most 1.0 mW (release 1.1) | 4.54 mW | 0.719 mW |
 | Idle share of the workload's standard-cell power | at most 15% | 13.6% | 2.1% |
 | core_clk insertion delay from the pad (own check) | at most 3.5 ns | 3.044 ns | 2.767 ns |
-| Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 15,250 (RTL bench) |
-| Memory BIST (`bist_cycles`) | at most 50,000 cycles | 46,087 | 46,087 (RTL bench) |
-| Setup and hold, every mode and corner | closed | +0.909 / +0.072 ns (sign-off) | +0.661 / +0.086 ns (flow's report, func) |
+| Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 15,250 |
+| Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087 | 46,087, also on both netlists |
+| Setup and hold, func, shift and bist, every corner | closed | +0.909 / +0.072 ns | +0.577 / +0.077 ns, 54 of 54 items |
 | Static IR at 1.25 times the virus power | at most 24 mV per rail | 2.704 / 2.634 mV | 2.804 / 2.711 mV |
-| Power virus the highest-power run | highest | 51.16 mW | 53.76 mW, BIST 47.32 mW (other runs not measured yet) |
+| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 2.046 / 1.871 mV | 2.135 / 1.964 mV |
+| Power virus the highest-power run (core supply) | highest | 51.16 mW, next images 47.53 | 51.79 mW, next images 48.08 |
+| Scan shift through every chain | every bit | 8,412 of 8,412 | 8,416 of 8,416 |
+| Control outputs after reset from all-X | none unknown | 0 of 288,000 | 0 of 288,000 |
+| Utilization of the core | 52% planned | 51.9% | 52.4% |
 | Die | 3,855 to 3,900 um square | 3,880 um | 3,880 um |
-| Whole sign-off | SIGNOFF PASS | PASS | not run yet |
+| Mutants, all and control (bars 26 of 30, 14 of 20) | pin-level bench at a release | 26 of 30, 18 of 20 | 24 of 30, 17 of 20 (missed) |
+| Mutants with the extra benches | | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% |
+| DRC and LVS of the GDS | clean | pass | pass, 226,550 instances and 40,460 nets |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS |
+| `signoff run --release` | SIGNOFF PASS | PASS | not recorded yet |
+
+How to rebuild either release:
+
+    git checkout 34a7c35 && make signoff      # release 1.0
+    git checkout 5572050 && make signoff      # the signed-off 1.1 chip
 
 ## Release 1.0
 
@@ -153,8 +172,9 @@ checks on the RTL; synthesis, floorplan and placement with the floorplan and
 scan checks and a check that each of them fails on a bad input; the
 placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
-the early sign-off of the placed DEF. It passed in 13 minutes at commit
-34a7c35, from a clean clone with an empty HOME.
+the early sign-off of the placed DEF, and the idle gates' bench runs inside
+it as an extra bench. It passed in 8 minutes at commit e93c251, from a clean
+clone with an empty HOME.
 
 Other targets:
 
@@ -241,9 +261,9 @@ versions and the step that each runs.
 
 Release 1.1:
 
-- The whole sign-off (`make signoff` from a clean clone) and `signoff run
-  --release` have not yet run on the 1.1 chip, nor the own checks other than
-  the insertion check, nor the power of the eight other bench runs.
+- `signoff run --release` on run 019's build has not given a recorded
+  verdict, and the hand-off views and notes (`doc/handoff.rst`) still
+  describe release 1.0.
 - At a release only the pin-level bench counts for mutants, and it catches
   24 of 30 (bar 26). The six survivors change only the enables of clock gates
   and the idle gates' drain, which no pin can show; the probe bench and the
