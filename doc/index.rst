@@ -14,3 +14,4 @@ label, built as one IHP SG13G2 chip with 11 SRAM macros and 61 pads.
    handoff
    mutants
    release
+   release_1_1
