@@ -40,20 +40,20 @@ on the board side.
      - Core supply power
      - Pad cells
    * - sustained back-to-back frames (``workload``)
-     - 39.74 mW
-     - 2.12 mW
+     - 40.11 mW
+     - 2.11 mW
    * - idle, ``core_clk`` running (``idle``)
-     - 4.55 mW
-     - 0.04 mW
+     - 0.73 mW
+     - 0.03 mW
    * - power virus (``virus``)
-     - 51.16 mW
+     - 51.79 mW
      - 1.97 mW
    * - memory BIST (``bist``)
-     - 47.24 mW
-     - 0.04 mW
+     - 47.28 mW
+     - 0.03 mW
 
 The figures are the power of each bench run over its window of steady
-activity at the typical corner (run 014). Pad cells is the pads' own power by
+activity at the typical corner (run 019, release 1.1). Pad cells is the pads' own power by
 their Liberty views, which does not split it between the 1.2 V and 3.3 V
 supplies and leaves out the board's 5 pF loads, so it is no estimate of the
 I/O supply's current.
