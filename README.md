@@ -262,8 +262,10 @@ versions and the step that each runs.
 Release 1.1:
 
 - `signoff run --release` on run 019's build has not given a recorded
-  verdict, and the hand-off views and notes (`doc/handoff.rst`) still
-  describe release 1.0.
+  verdict. The hand-off views were rebuilt on that build and the notes' power
+  and limitations are release 1.1's, but the notes' sections that name runs
+  013 to 015 (pads, clocks, test procedure) still describe release 1.0's
+  layout.
 - At a release only the pin-level bench counts for mutants, and it catches
   24 of 30 (bar 26). The six survivors change only the enables of clock gates
   and the idle gates' drain, which no pin can show; the probe bench and the
