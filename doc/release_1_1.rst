@@ -57,7 +57,8 @@ the own checks passing on the same build.
 Not yet done
 ------------
 
-Release 1.1 is not declared. ``signoff run --release`` has no recorded
-verdict, the pin-level bench catches 24 of 30 mutants against the release bar
-of 26 (the six survivors change only clock-gate enables), and the hand-off
-views and their notes still describe release 1.0.
+Release 1.1 is not declared. ``signoff run --release`` on run 019's build
+gave SIGNOFF FAIL on mutants alone: the pin-level bench catches 24 of 30
+against the release bar of 26, and the six survivors change only clock-gate
+enables and an idle gate's drain, which no pin shows. Parts of the hand-off
+notes still describe release 1.0's layout.

@@ -171,3 +171,24 @@ Notes
   as in release 1.0.
 - At a release the pin-level bench alone counts for mutants, and it catches
   24 of 30, under the bar of 26 (``doc/mutants.rst``).
+
+Release bars
+------------
+
+``signoff run signoff/onitsha_tcon.toml --release`` then ran on the same
+build with an output folder of its own (72 minutes, with the own checks and
+the hand-off views running beside it for part of the time):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  record       21 of 21 items passed
+   SIGNOFF FAIL onitsha_tcon (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+At a release only the pin-level bench counts, and its survivors are mutants
+0, 14, 15, 20, 22 and 30 (``doc/mutants.rst``): each changes only when a
+clock gate opens or how long an idle gate drains. The probe bench catches
+all six. Every other release bar passed, the record check among them, so
+release 1.1 is not declared. The locked bench is fixed for this job, so the
+miss stays listed in ``tb/pending``.

@@ -19,10 +19,10 @@ run as one call from a clean clone of commit 5572050, rebuilt the 1.1 chip
 with its idle gates from the sources and passed the whole sign-off of the
 routed, sealed and filled chip: 29 checks, DRC, LVS and lock included. The
 own checks passed on the same build, and the idle run draws 0.719 mW against
-the release's target of 1.0 mW. `signoff run --release` on that build was
-started but its verdict is not recorded yet, and the pin-level bench catches
-24 of 30 mutants, under the release bar of 26, so release 1.1 is not yet
-declared. The open items are in `tb/pending` and under "Open" below.
+the release's target of 1.0 mW. `signoff run --release` on that build gave
+SIGNOFF FAIL on one check, mutants: the pin-level bench catches 24 of 30,
+under the release bar of 26, and every other release bar passed. So release
+1.1 is not yet declared. The open items are in `tb/pending` and under "Open" below.
 Release 1.0 (commit 34a7c35) stays signed off and buildable.
 
 ## Release 1.1: idle power
@@ -60,7 +60,7 @@ of commit 5572050 (RTL frozen at 1f2458a); release 1.0's from run 015.
 | Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% |
 | DRC and LVS of the GDS | clean | pass | pass, 226,550 instances and 40,460 nets |
 | Whole sign-off | SIGNOFF PASS | PASS | PASS |
-| `signoff run --release` | SIGNOFF PASS | PASS | not recorded yet |
+| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) |
 
 How to rebuild either release:
 
@@ -173,7 +173,7 @@ scan checks and a check that each of them fails on a bad input; the
 placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
 the early sign-off of the placed DEF, and the idle gates' bench runs inside
-it as an extra bench. It passed in 8 minutes at commit e93c251, from a clean
+it as an extra bench. It passed in 10 minutes at commit bdf8fd2, from a clean
 clone with an empty HOME.
 
 Other targets:
@@ -261,8 +261,8 @@ versions and the step that each runs.
 
 Release 1.1:
 
-- `signoff run --release` on run 019's build has not given a recorded
-  verdict. The hand-off views were rebuilt on that build and the notes' power
+- `signoff run --release` on run 019's build fails on mutants alone (run
+  019). The hand-off views were rebuilt on that build and the notes' power
   and limitations are release 1.1's, but the notes' sections that name runs
   013 to 015 (pads, clocks, test procedure) still describe release 1.0's
   layout.
@@ -270,7 +270,7 @@ Release 1.1:
   24 of 30 (bar 26). The six survivors change only the enables of clock gates
   and the idle gates' drain, which no pin can show; the probe bench and the
   idle gates' bench catch all six. The locked bench cannot change in this
-  job, so `signoff run --release` is expected to fail on mutants.
+  job, so `signoff run --release` fails on mutants (run 019).
 - The router's noise warning on `test_mode` was examined (run 018): the
   805 um net from the pad to its first buffer could be disturbed by its
   neighbours by 0.69 of the supply, by the repair's estimate. No sign-off
