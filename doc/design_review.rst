@@ -335,8 +335,9 @@ The two assertions named below are checked in every run.
        In the 1.1 build the tree builder fed the gate through a small buffer
        and spent 0.69 ns more; the gates now go back onto the pad's net
        after the tree, and the trunk takes 1000 um hops.
-     - the own insertion check on the routed 1.1 chip, run 017
-     - open until the routed 1.1 chip is signed off
+     - the own insertion check on the routed 1.1 chip: 2.767 ns (run 019);
+       trial tree 3.373 ns (run 017)
+     - closed, the routed 1.1 chip is signed off (run 019)
    * - DR-23
      - Release 1.1. If the always-on registers branch off at the pad, their
        leaves arrive about 3 ns before the gated ones. Reset release, the
@@ -351,7 +352,7 @@ The two assertions named below are checked in every run.
      - sign-off slack in func, shift and bist at every corner, the scan
        shift check on the routed 1.1 chip, run 017 (removal +0.221 ns and
        hold +0.216 ns at the fast corner on the trial tree)
-     - open until the routed 1.1 chip is signed off
+     - closed, the routed 1.1 chip is signed off (run 019)
    * - DR-24
      - Release 1.1 specification, second review. The insertion budget was
        claimed, not derived, and the text still put the tree's root in the
@@ -364,7 +365,7 @@ The two assertions named below are checked in every run.
        insertion stage by stage and the north outputs' slack with the gate.
      - the own insertion check and the north outputs' report of the routed
        chip (run 018)
-     - open until the routed 1.1 chip is signed off
+     - closed, the routed 1.1 chip is signed off (run 019)
    * - DR-25
      - The specification still said that the macros' BIST clock pins take
        the ungated clock. Left on the pad's side of the gate, a tree to all
@@ -382,7 +383,7 @@ The two assertions named below are checked in every run.
      - The specification says where the trees split, and the flow repairs
        hold on these paths like any other.
      - sign-off slack at every corner
-     - open until the routed 1.1 chip is signed off
+     - closed, the routed 1.1 chip is signed off (run 019)
    * - DR-27
      - With ``test_mode`` opening the idle gates in capture and BIST, no
        production test would ever see their enables act. A die with a

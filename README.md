@@ -211,6 +211,23 @@ versions and the step that each runs.
 
 ## Closed
 
+Release 1.1:
+
+- Idle power of release 1.0 broken down by unit and clock segment (run 016),
+  and a trial tree with the idle gate on the release 1.0 placement (run 017).
+- Idle gates in the specification and the interface, reviewed by a reviewer
+  who had no part in them (DR-21 to DR-30 in `doc/design_review.rst`), and in
+  the RTL, frozen at 1f2458a.
+- The locked bench passes unchanged. The idle gates' own bench
+  (`tb/idle_tb.sv`) and the probe bench, which follows the new gates, run in
+  the sign-off as extra benches.
+- The 1.1 chip signed off by `make signoff` from a clean clone (run 019):
+  idle run 0.719 mW, insertion 2.767 ns, every other target met, the IR
+  record's row for the idle gates and root buffer, and the router's noise
+  warning on `test_mode` read and recorded.
+
+Release 1.0:
+
 - Specification, interface, integration notes and the design review table
   (DR-1 to DR-20), each finding with the test or run that covers it.
 - Reference model, full RTL at full size with 40 windows, 11 SRAMs, clock
