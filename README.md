@@ -185,6 +185,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist, scan chain order and SDC by mode |
 | `make hop-timing` | setup and hold of scan chain 0's lockup-latch hop at each corner |
 | `make ir-record` | IR hot spots of the virus and BIST runs, with a map of each rail |
+| `make idle-breakdown` | standard-cell power of the idle run by unit and clock segment, and the registers clocked in it |
 | `make signoff` | a clean rebuild, the whole sign-off with its figures recorded in `runs/signoff.csv`, and the own checks |
 | `make own-checks` | scan, reset, utilization, insertion delay, power and IR checks of the routed chip |
 | `make check-scan` | the scan chains of the routed chip |
