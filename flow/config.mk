@@ -62,6 +62,17 @@ export SCAN_AREA_SHARE = 13
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pad_straps.tcl
 
+# Input pads
+# A strong buffer on the free site nearest to the inner pin of each pad whose
+# net reaches set or reset pins, locked there before the first global
+# placement, so that the pad's own wire stays as short as the floorplan
+# allows (pad_buffers.tcl).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/pad_buffers.tcl
+export PAD_BUFFER_PADS = test_mode
+export PAD_BUFFER_CELL = sg13g2_buf_8
+# Macros keep their placement halo free of cells.
+export PAD_BUFFER_HALO = $(word 1,$(MACRO_PLACE_HALO))
+
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
@@ -121,6 +132,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routing_resources.tcl
+# Nets from input pads to set or reset pins get wider spacing there.
+export SPACED_PAD_NETS = test_mode
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fillers.tcl
