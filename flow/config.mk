@@ -123,6 +123,11 @@ export SETUP_SLACK_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
+# Macro input pins whose nets get an antenna diode in the ECO, one
+# instance and pin a line: the sign-off's antenna check found them over the
+# limit where the router's own check did not (runs 021 and 022).
+export ANTENNA_DIODE_PINS = $(FLOW_DIR)/antenna_diode_pins.txt
+export ANTENNA_DIODE_CELL = sg13g2_antennanp
 
 # Routing
 # Signals stay on Metal2 to Metal5. TopMetal1 and TopMetal2 carry the grid.

@@ -69,6 +69,39 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 limit_summary before
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
+# Antenna diodes at named macro pins
+# The router's own antenna check leaves out a Metal2 run that ends on a
+# macro's input pin when the driver joins the net only on a higher layer; the
+# sign-off counts it. Each pin listed in ANTENNA_DIODE_PINS (instance and
+# pin, one a line) gets an antenna diode on its net, placed beside the pin and
+# legalized below, and its net is routed again from the diode.
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE_CELL)]
+set diode_pins [open $::env(ANTENNA_DIODE_PINS)]
+set diode_count 0
+foreach line [split [read $diode_pins] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 991 "No net on the antenna pin $inst_name $pin_name"
+    }
+    set diode [odb::dbInst_create $block $diode_master "eco_antenna_$diode_count"]
+    [$diode findITerm A] connect [$iterm getNet]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+        utl::error FLW 992 "The antenna pin $inst_name $pin_name has no shape"
+    }
+    $diode setLocation $pin_x $pin_y
+    $diode setPlacementStatus PLACED
+    puts "ECO antenna diode [$diode getName] on [[$iterm getNet] getName] at $inst_name $pin_name"
+    incr diode_count
+}
+close $diode_pins
+global_connect
+
 # Placement
 # Cells that kept their master stay locked, so that only new and resized
 # cells move.
