@@ -192,6 +192,24 @@ sign-off of release 1.1.
      - none
      - 0 router markers, 0 sign-off DRC markers
      - 800,472 um2, 52.4%
+   * - :doc:`020_test_mode_net`
+     - 17f5391
+     - three builds to GDS: the test_mode pad net with spacing, then with a buffer near the pad
+     - +0.645 (build C)
+     - 0
+     - +0.090 (build C)
+     - 1 track on 1 gcell edge
+     - 0 router markers
+     - 801,551 um2 (flow report)
+   * - :doc:`021_antenna_at_bank_4`
+     - 17f5391
+     - make signoff from a clean clone, stopped after the antenna check failed at bank 4
+     - +0.645
+     - 0
+     - +0.090
+     - 1 track on 1 gcell edge
+     - 0 router markers; sign-off antenna 1 net over
+     - 801,551 um2 (flow report)
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013
