@@ -74,7 +74,7 @@ check-reset-x-fails:
 UTILIZATION_PLAN := 52
 UTILIZATION_LOW := 49
 CHECK_UTILIZATION = python3 flow/check_utilization.py --lef $(LEF_FILES) --plan $(UTILIZATION_PLAN) \
-	--low $(UTILIZATION_LOW) --high $(FLOORPLAN_UTILIZATION_MAX)
+	--low $(UTILIZATION_LOW) --high $(FLOORPLAN_UTILIZATION_MAX) --core $(CORE_AREA)
 
 check-utilization:
 	mkdir -p $(CHECKS_DIR)
@@ -93,6 +93,10 @@ check-utilization-fails:
 	! $(CHECK_UTILIZATION) $(CHECKS_DIR)/small_banks.def --report $(CHECKS_DIR)/utilization_small_banks.txt
 	grep -q '^FAIL check-utilization' $(CHECKS_DIR)/utilization_deep_tables.txt
 	grep -q '^FAIL check-utilization' $(CHECKS_DIR)/utilization_small_banks.txt
+	sed '0,/^ROW /s/^\(ROW \S\+ \S\+ \S\+\) \S\+/\1 100000/' $(FINAL_DEF) > $(CHECKS_DIR)/row_outside.def
+	! $(CHECK_UTILIZATION) $(CHECKS_DIR)/row_outside.def --report $(CHECKS_DIR)/utilization_row_outside.txt \
+		> $(CHECKS_DIR)/utilization_row_outside.log 2>&1
+	grep -q '^FAIL check-utilization: 1 rows lie outside the core' $(CHECKS_DIR)/utilization_row_outside.log
 	head -c 2000000 $(FINAL_DEF) > $(CHECKS_DIR)/truncated.def
 	! $(CHECK_UTILIZATION) $(CHECKS_DIR)/truncated.def --report $(CHECKS_DIR)/utilization_truncated.txt \
 		> $(CHECKS_DIR)/utilization_truncated.log 2>&1

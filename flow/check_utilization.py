@@ -55,6 +55,8 @@ def main():
     parser.add_argument("--plan", type=float, required=True, help="planned utilization in percent")
     parser.add_argument("--low", type=float, required=True, help="lowest utilization that passes")
     parser.add_argument("--high", type=float, required=True, help="highest utilization that passes")
+    parser.add_argument("--core", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the floorplan's core area in um")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     for path in [args.def_file] + args.lef:
@@ -70,7 +72,16 @@ def main():
     # Fillers only take up the space that the rows have left, so they count
     # as free. Tie cells and antenna diodes count like logic, as in the check
     # of the placed design. The kit has no tap cells.
-    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    # The core is the floorplan's. The rows can't stand for it: ahead of
+    # routing they are cut back to the stretches that hold cells, so their
+    # extent follows where the placer left the outermost cells.
+    core = tuple(args.core)
+    if core[2] <= core[0] or core[3] <= core[1]:
+        sys.exit(f"FAIL check-utilization: the core {core} is empty")
+    outside = [r for r in rows if r[0] < core[0] - 1e-3 or r[1] < core[1] - 1e-3
+               or r[2] > core[2] + 1e-3 or r[3] > core[3] + 1e-3]
+    if outside:
+        sys.exit(f"FAIL check-utilization: {len(outside)} rows lie outside the core {core}")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     areas, counts = {}, {}
     filler_area = 0.0
@@ -95,7 +106,7 @@ def main():
     cell_area = used - areas["macros"]
     cells = sum(counts.values()) - counts["macros"]
     lines = [
-        f"Core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_area / 1e6:.3f} mm2, from the rows",
+        f"Core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_area / 1e6:.3f} mm2, the floorplan's",
         "",
         f"{'group':<40} {'count':>7} {'area (mm2)':>11} {'of core':>8}",
     ]
