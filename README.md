@@ -14,16 +14,20 @@ and lanes in the center column, the target ring above the south pads](doc/layout
 The routed, sealed and filled 1.1 chip of run 019 (commit 5572050), 3,880 um
 square; the idle gates sit at the west edge above the west bank column.
 
-**Status: SIGNOFF PASS for release 1.1's chip (run 019).** `make signoff`,
-run as one call from a clean clone of commit 5572050, rebuilt the 1.1 chip
-with its idle gates from the sources and passed the whole sign-off of the
-routed, sealed and filled chip: 29 checks, DRC, LVS and lock included. The
-own checks passed on the same build, and the idle run draws 0.719 mW against
-the release's target of 1.0 mW. `signoff run --release` on that build gave
-SIGNOFF FAIL on one check, mutants: the pin-level bench catches 24 of 30,
-under the release bar of 26, and every other release bar passed. So release
-1.1 is not yet declared. The open items are in `tb/pending` and under "Open" below.
-Release 1.0 (commit 34a7c35) stays signed off and buildable.
+**Status: release 1.1's chip was last signed off whole, SIGNOFF PASS in one
+`make signoff` call, by run 019 at commit 5572050.** The layout has changed
+since: commit 0973e1c adds a buffer near the `test_mode` pad, which clears the
+router's noise warning on that net (run 020), and an antenna diode at bank
+4's BIST address pin, which the first clean rebuild with the buffer failed
+on at sign-off (run 021). Run 022 is `make signoff` from a clean clone of
+0973e1c: the own checks passed on its build (idle run 0.721 mW against the
+release's 1.0 mW) but for the utilization check, which measured the core
+wrongly and is mended in b957ddf, and its sign-off was killed for want of
+memory after 27 checks had passed, because a release run had been started
+beside it. `signoff run --release` on the same build: RELEASE_VERDICT
+So release 1.1 is not yet declared. The open items are in `tb/pending` and
+under "Open" below. Release 1.0 (commit 34a7c35) stays signed off and
+buildable.
 
 ## Release 1.1: idle power
 
@@ -38,34 +42,36 @@ throughput are unchanged; the specification's Idle gates section
 drain time and the paths between always-on and gated registers.
 
 Figures of release 1.1 come from run 019, `make signoff` from a clean clone
-of commit 5572050 (RTL frozen at 1f2458a); release 1.0's from run 015.
+of commit 5572050 (RTL frozen at 1f2458a), and from run 022 on the layout of
+commit 0973e1c (same RTL); release 1.0's from run 015.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) |
-|---|---|---|---|
-| Idle run, standard-cell power (typical corner, own power script) | at most 1.0 mW (release 1.1) | 4.54 mW | 0.719 mW |
-| Idle share of the workload's standard-cell power | at most 15% | 13.6% | 2.1% |
-| core_clk insertion delay from the pad (own check) | at most 3.5 ns | 3.044 ns | 2.767 ns |
-| Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 15,250 |
-| Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087 | 46,087, also on both netlists |
-| Setup and hold, func, shift and bist, every corner | closed | +0.909 / +0.072 ns | +0.577 / +0.077 ns, 54 of 54 items |
-| Static IR at 1.25 times the virus power | at most 24 mV per rail | 2.704 / 2.634 mV | 2.804 / 2.711 mV |
-| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 2.046 / 1.871 mV | 2.135 / 1.964 mV |
-| Power virus the highest-power run (core supply) | highest | 51.16 mW, next images 47.53 | 51.79 mW, next images 48.08 |
-| Scan shift through every chain | every bit | 8,412 of 8,412 | 8,416 of 8,416 |
-| Control outputs after reset from all-X | none unknown | 0 of 288,000 | 0 of 288,000 |
-| Utilization of the core | 52% planned | 51.9% | 52.4% |
-| Die | 3,855 to 3,900 um square | 3,880 um | 3,880 um |
-| Mutants, all and control (bars 26 of 30, 14 of 20) | pin-level bench at a release | 26 of 30, 18 of 20 | 24 of 30, 17 of 20 (missed) |
-| Mutants with the extra benches | | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% |
-| DRC and LVS of the GDS | clean | pass | pass, 226,550 instances and 40,460 nets |
-| Whole sign-off | SIGNOFF PASS | PASS | PASS |
-| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) || 0973e1c (run 022) |
+|---|---|---|---|---|
+| Idle run, standard-cell power (typical corner, own power script) | at most 1.0 mW (release 1.1) | 4.54 mW | 0.719 mW | 0.721 mW |
+| Idle share of the workload's standard-cell power | at most 15% | 13.6% | 2.1% | 2.1% |
+| core_clk insertion delay from the pad (own check) | at most 3.5 ns | 3.044 ns | 2.767 ns | 2.978 ns |
+| Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 15,250 | 15,250 |
+| Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087 | 46,087, also on both netlists | 46,087 |
+| Setup and hold, func, shift and bist, every corner | closed | +0.909 / +0.072 ns | +0.577 / +0.077 ns, 54 of 54 items | SETUP_HOLD |
+| Static IR at 1.25 times the virus power | at most 24 mV per rail | 2.704 / 2.634 mV | 2.804 / 2.711 mV | 2.865 / 2.702 mV |
+| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 2.046 / 1.871 mV | 2.135 / 1.964 mV | 2.122 / 1.927 mV |
+| Power virus the highest-power run (core supply) | highest | 51.16 mW, next images 47.53 | 51.79 mW, next images 48.08 | 52.07 mW, next images 48.34 |
+| Scan shift through every chain | every bit | 8,412 of 8,412 | 8,416 of 8,416 | 8,416 of 8,416 |
+| Control outputs after reset from all-X | none unknown | 0 of 288,000 | 0 of 288,000 | 0 of 288,000 |
+| Utilization of the core | 52% planned | 51.9% | 52.4% | 51.9% (floorplan core; 55.5% by the old check, a FAIL) |
+| Die | 3,855 to 3,900 um square | 3,880 um | 3,880 um | 3,880 um |
+| Mutants, all and control (bars 26 of 30, 14 of 20) | pin-level bench at a release | 26 of 30, 18 of 20 | 24 of 30, 17 of 20 (missed) | 24 of 30, 17 of 20 (missed) |
+| Mutants with the extra benches | | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% | 99.6%, 99.1% |
+| DRC and LVS of the GDS | clean | pass | pass, 226,550 instances and 40,460 nets | DRC_LVS |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS | not reached in one call (killed for memory after 27 checks passed) |
+| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) | RELEASE_CELL |
 
 How to rebuild either release:
 
     git checkout 34a7c35 && make signoff      # release 1.0
-    git checkout 5572050 && make signoff      # the signed-off 1.1 chip
+    git checkout 5572050 && make signoff      # the 1.1 chip last signed off whole in one call
+    git checkout 0973e1c && make signoff      # the 1.1 layout with the test_mode buffer (run 022)
 
 ## Release 1.0
 
@@ -226,6 +232,18 @@ Release 1.1:
   idle run 0.719 mW, insertion 2.767 ns, every other target met, the IR
   record's row for the idle gates and root buffer, and the router's noise
   warning on `test_mode` read and recorded.
+- The router's noise warning on the `test_mode` pad net is cured at its
+  cause: a `buf_8` on the free site nearest the pad (above bank 4) and three
+  times the spacing on the pad's wire; no net is flagged after routing (runs
+  020 and 022).
+- The antenna miss at bank 4's BIST address pin that the first rebuild with
+  that buffer showed at sign-off (run 021) is cured by a diode that the
+  routed ECO puts beside the listed pin; the antenna check passes (run 022).
+- The utilization own check takes the floorplan's core, not the extent of
+  the cut rows, which had read run 022's layout as 55.5% (b957ddf).
+- Hand-off views rebuilt on run 022's build, and the hand-off notes
+  (`doc/handoff.rst`) describe that layout: pads, scan chains, hop timing,
+  scan shift, power and IR.
 
 Release 1.0:
 
@@ -279,20 +297,19 @@ Release 1.0:
 
 Release 1.1:
 
-- `signoff run --release` on run 019's build fails on mutants alone (run
-  019). The hand-off views were rebuilt on that build and the notes' power
-  and limitations are release 1.1's, but the notes' sections that name runs
-  013 to 015 (pads, clocks, test procedure) still describe release 1.0's
-  layout.
+- The layout of 0973e1c has no SIGNOFF PASS from one `make signoff` call:
+  run 022's sign-off was killed for want of memory after 27 checks had
+  passed, because a release run had been started beside it. LVS, DRC and the
+  record on that build come from the release run alone (run 022), and the
+  mended utilization check (b957ddf) has not yet run inside `make signoff`.
+  The next step is `make signoff` from a clean clone with nothing beside it.
 - At a release only the pin-level bench counts for mutants, and it catches
   24 of 30 (bar 26). The six survivors change only the enables of clock gates
   and the idle gates' drain, which no pin can show; the probe bench and the
   idle gates' bench catch all six. The locked bench cannot change in this
-  job, so `signoff run --release` fails on mutants (run 019).
-- The router's noise warning on `test_mode` was examined (run 018): the
-  805 um net from the pad to its first buffer could be disturbed by its
-  neighbours by 0.69 of the supply, by the repair's estimate. No sign-off
-  check judges crosstalk, and the net has not been strengthened yet.
+  job, so `signoff run --release` fails on mutants (runs 019 and 022).
+- core_clk insertion rose from 2.767 ns (run 019) to 2.978 ns (run 022),
+  under the 3.5 ns limit; the cause has not been read from the tree yet.
 - A held host reset keeps the core gate open (DR-29): the interface tells the
   board to release it before the label idles.
 
