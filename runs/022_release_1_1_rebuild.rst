@@ -12,8 +12,8 @@ with an output folder of its own.
 That was a mistake: 61 minutes into the sign-off, while both runs were in
 their layout checks, the kernel killed the sign-off's main process for want
 of memory (20 GB resident, 47 GB on the machine). ``make signoff`` went on to
-the own checks and exited with status 2. The release run, on the same build,
-ran every check to its end. The two are never to run side by side again.
+the own checks and exited with status 2. The release run, on the
+same build, went on. The two are never to run side by side again.
 
 Sign-off inside make signoff
 ----------------------------
@@ -27,7 +27,20 @@ DRC and record, and no verdict line; ``runs/signoff.csv`` was not written.
 Release run on the same build
 -----------------------------
 
-RELEASE_RESULT
+``signoff run signoff/onitsha_tcon.toml --release -j 6`` with its own output
+folder. When this record was written it had passed lock, design, size,
+structure, crossings, placement, antenna, parasitics, electrical, slack
+(54 of 54), corners, bench, grid, equiv, coverage, exceptions, clocks,
+constrained, routing, sdc, gatesim, macros, power, ir, rtl and LVS (26 of 26),
+and failed mutants as in run 019:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+   PASS  lvs          26 of 26 items passed
+
+DRC and the record check were still running (over 115 minutes into the
+run), so this run has no verdict line yet and the release is not declared.
 
 Own checks
 ----------

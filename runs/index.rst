@@ -210,6 +210,15 @@ sign-off of release 1.1.
      - 1 track on 1 gcell edge
      - 0 router markers; sign-off antenna 1 net over
      - 801,551 um2 (flow report)
+   * - :doc:`022_release_1_1_rebuild`
+     - 0973e1c
+     - make signoff from a clean clone: sign-off killed for memory after 27 checks passed; own checks; release run beside it
+     - +0.645
+     - 0
+     - +0.090
+     - 1 track on 1 gcell edge
+     - 0 router markers; sign-off antenna and LVS pass, DRC running at the record's writing
+     - 801,551 um2 (flow report)
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013

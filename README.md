@@ -24,7 +24,9 @@ on at sign-off (run 021). Run 022 is `make signoff` from a clean clone of
 release's 1.0 mW) but for the utilization check, which measured the core
 wrongly and is mended in b957ddf, and its sign-off was killed for want of
 memory after 27 checks had passed, because a release run had been started
-beside it. `signoff run --release` on the same build: RELEASE_VERDICT
+beside it. `signoff run --release` on the same build had passed every check it had
+ended, LVS among them, and failed mutants (24 of 30 at the pins, bar 26), with
+DRC and the record still running when this README was written (run 022).
 So release 1.1 is not yet declared. The open items are in `tb/pending` and
 under "Open" below. Release 1.0 (commit 34a7c35) stays signed off and
 buildable.
@@ -52,7 +54,7 @@ commit 0973e1c (same RTL); release 1.0's from run 015.
 | core_clk insertion delay from the pad (own check) | at most 3.5 ns | 3.044 ns | 2.767 ns | 2.978 ns |
 | Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 15,250 | 15,250 |
 | Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087 | 46,087, also on both netlists | 46,087 |
-| Setup and hold, func, shift and bist, every corner | closed | +0.909 / +0.072 ns | +0.577 / +0.077 ns, 54 of 54 items | SETUP_HOLD |
+| Setup and hold, func, shift and bist, every corner | closed | +0.909 / +0.072 ns | +0.577 / +0.077 ns, 54 of 54 items | 54 of 54 items (release run); figures not read |
 | Static IR at 1.25 times the virus power | at most 24 mV per rail | 2.704 / 2.634 mV | 2.804 / 2.711 mV | 2.865 / 2.702 mV |
 | Static IR at 1.25 times the BIST power | at most 24 mV per rail | 2.046 / 1.871 mV | 2.135 / 1.964 mV | 2.122 / 1.927 mV |
 | Power virus the highest-power run (core supply) | highest | 51.16 mW, next images 47.53 | 51.79 mW, next images 48.08 | 52.07 mW, next images 48.34 |
@@ -63,9 +65,9 @@ commit 0973e1c (same RTL); release 1.0's from run 015.
 | Mutants, all and control (bars 26 of 30, 14 of 20) | pin-level bench at a release | 26 of 30, 18 of 20 | 24 of 30, 17 of 20 (missed) | 24 of 30, 17 of 20 (missed) |
 | Mutants with the extra benches | | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% | 99.6%, 99.1% |
-| DRC and LVS of the GDS | clean | pass | pass, 226,550 instances and 40,460 nets | DRC_LVS |
+| DRC and LVS of the GDS | clean | pass | pass, 226,550 instances and 40,460 nets | LVS pass (release run); DRC still running |
 | Whole sign-off | SIGNOFF PASS | PASS | PASS | not reached in one call (killed for memory after 27 checks passed) |
-| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) | RELEASE_CELL |
+| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) | FAIL on mutants (24 of 30 at the pins); DRC and record still running |
 
 How to rebuild either release:
 
