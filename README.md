@@ -181,8 +181,9 @@ scan checks and a check that each of them fails on a bad input; the
 placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
 the early sign-off of the placed DEF, and the idle gates' bench runs inside
-it as an extra bench. It passed in 10 minutes at commit bdf8fd2, from a clean
-clone with an empty HOME.
+it as an extra bench. It passed in 17 minutes at commit c4cef46, from a clean
+clone with an empty HOME, with a release run busy beside it (10 minutes at
+bdf8fd2 alone).
 
 Other targets:
 
