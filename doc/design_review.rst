@@ -412,8 +412,13 @@ The two assertions named below are checked in every run.
      - minor
      - The interface specification tells the board to release
        ``host_rst_n`` before the label idles. The parser is not changed.
-     - text only
-     - closed in the text; a held host reset still costs power
+     - the idle gates' bench, ``held_host_reset`` run: a host reset held
+       for 30,000 core cycles while the chip idles; the core gate must pass
+       every edge of the hold, ``host_ready`` must come back after the
+       release, both gates must close again within 400 cycles, and the next
+       packet must be applied. It failed on a parser whose ``busy`` drops in
+       the flush steps, which was the bad input it was tried on.
+     - closed in the text and by the test; a held host reset still costs power
    * - DR-30
      - The specification did not say whether ``since_start`` wraps or
        stops, nor what ``since_last`` counts, so the opening rule could not

@@ -25,8 +25,10 @@ Three benches count:
 - The idle gates' bench (``tb/idle_tb.sv``), with probes in the same places:
   resets while the chip idles, a host reset released 85,000 cycles after the
   core's, first bytes after ``host_ready`` rises, packets around the core
-  gate's close with their wake latency, and BIST from idle. It runs as an
-  extra bench on six tests.
+  gate's close with their wake latency, BIST from idle, and a host reset
+  held for 30,000 cycles while the chip idles (DR-29). It runs as an extra
+  bench on seven tests; the mutant figures below come from six, since the
+  seventh was added after them.
 
 The two extra benches count for coverage and mutants, not at a release.
 

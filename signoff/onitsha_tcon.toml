@@ -123,11 +123,11 @@ timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=idle", "+test=bist", "+test=host_reset", "+test=core_reset", "+test=loads"]
 
 # The idle gates' own bench: resets and packets around the idle gates' close,
-# a late host release and BIST from idle (tb/idle_tb.sv). Its probes sit in
+# a late host release, BIST from idle and a held host reset (tb/idle_tb.sv). Its probes sit in
 # the kit's clock-gate cell and the ring macro, so it is no pin-level bench
 # either, and it does not count at a release.
 [[extra_bench]]
 top = "idle_tb"
 files = ["model/tcon_model_pkg.sv", "tb/tcon_tb_pkg.sv", "tb/host_driver.sv", "tb/panel_monitor.sv", "tb/idle_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=host_reset_idle", "+test=late_host_release", "+test=first_byte", "+test=close_edge", "+test=bist_from_idle", "+test=core_reset_idle"]
+plusargs = ["+test=host_reset_idle", "+test=late_host_release", "+test=first_byte", "+test=close_edge", "+test=bist_from_idle", "+test=core_reset_idle", "+test=held_host_reset"]

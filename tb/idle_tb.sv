@@ -748,6 +748,50 @@ module idle_tb;
     finish_run(1);
   endtask
 
+  // A host reset held while the label idles (DR-29). The parser waits in
+  // its flush steps until the host side is released, so the core gate must
+  // pass every edge over the whole held stretch: the power cost that the
+  // interface specification warns the board of. Once host_rst_n is released,
+  // host_ready comes back, both gates close again within the settle bound,
+  // and the next packet is applied.
+  localparam int HELD_HOST_RESET_CYCLES = 30000;
+
+  task automatic test_held_host_reset();
+    logic [31:0] w[$];
+    int cycles;
+    longint checked_before;
+
+    power_on(0);
+    setup(4, 0, 4095);
+    wait_idle("after the load");
+    require_setup(chip_idle(), "both idle gates closed before the held host reset");
+    @(posedge host_clk);
+    #(HOST_PERIOD * 0.41);
+    host_rst_n = 1'b0;
+    core_open_from = core_edge_at($realtime) + 3;
+    link_abort();
+    tracker.host_reset(core_cycle);
+    checked_before = edges_checked_open;
+    wait_cycles(HELD_HOST_RESET_CYCLES);
+    require(edges_checked_open - checked_before >= HELD_HOST_RESET_CYCLES - 4,
+            "core gate checked over the held host reset");
+    if (host_ready !== 1'b0)
+      fail("host_ready high during the held host reset");
+    #(HOST_PERIOD * 0.37);
+    host_rst_n = 1'b1;
+    wait_ready(READY_HOST_CYCLES, "after the held host reset", cycles);
+    core_open_from = -1;
+    note($sformatf("host_ready back %0d host cycles after the held host reset's release", cycles));
+    wait_idle("after the held host reset", SETTLE_CYCLES);
+
+    add_fill(w, 5, 0, 124, 60, 70);
+    send_wait(w);
+    wait_frames_done(frames_done + 1);
+    require(model_pixel(65, 10).in_transition && model_pixel(65, 10).target == 5,
+            "window after the held host reset applied");
+    finish_run(1);
+  endtask
+
   // The board releases host_rst_n long after core_rst_n at power-up
   task automatic test_late_host_release();
     logic [31:0] w[$];
@@ -1196,6 +1240,7 @@ module idle_tb;
       "close_edge": test_close_edge();
       "bist_from_idle": test_bist_from_idle();
       "core_reset_idle": test_core_reset_idle();
+      "held_host_reset": test_held_host_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
