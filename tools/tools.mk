@@ -31,6 +31,9 @@ SIGNOFF ?= signoff
 # Equivalence of a netlist with the RTL
 EQUIV := tools/equiv.sh
 
+# Equivalence of a surviving mutant with the chip, from reset
+MUTANT_EQUIV := tools/mutant_equiv.sh
+
 # Netlist simulation for the scan shift check
 SIM_NETLIST := tools/sim_netlist.sh
 
