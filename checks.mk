@@ -132,3 +132,10 @@ check-insertion-fails:
 	! $(MISSING_RUN) check-insertion FLOW_RESULTS=$(CHECKS_DIR)/missing > $(CHECKS_DIR)/insertion_missing.log 2>&1
 	grep -q '^FAIL check-insertion: .*6_final.odb is missing' $(CHECKS_DIR)/insertion_missing.log
 	@echo "PASS $@: the check failed on every bad input"
+
+# A surviving mutant of the sign-off's draw against the chip at its pins,
+# from reset (MUTANT = its number, or none for the unmutated RTL)
+MUTANT ?= none
+.PHONY: mutant-equiv
+mutant-equiv:
+	$(MUTANT_EQUIV) $(DESIGN_BUILD_DIR)/mutant_equiv/$(MUTANT) $(MUTANT)

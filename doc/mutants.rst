@@ -118,5 +118,24 @@ The arguments above are made from the RTL's code; none of them is a formal
 proof. The sign-off's own analysis did not prove any of these mutants
 equivalent, so it counts them as survivors.
 
+Equivalence attempts
+--------------------
+
+``make mutant-equiv MUTANT=N`` (``tools/mutant_equiv.sh``) writes mutant N
+into a copy of the RTL (``tb/mutants/apply_mutant.py``), synthesizes it and
+compares it with the unchanged RTL from reset, registers free, SRAMs and pads
+compared at their pins. Run 023 records what it gave on the release 1.1 RTL:
+
+- The unmutated RTL (``MUTANT=none``) passes in under a minute.
+- Mutants 0, 14, 15, 20, 22 and 30 each ended with no answer after the
+  30-minute budget; mutant 20 also ended with no answer after 50 minutes
+  with registers that no reset sets taken as chosen after reset.
+- Mutant 6, which the pin-level bench catches, also ended with no answer
+  after 20 minutes rather than with a difference.
+
+So the comparison neither proves the six survivors equal to the chip nor
+tells them apart from a real fault, and the argued equivalences above stay
+arguments. The script fails on every run that is not a proof.
+
 Mutant 24, ``u_mbist.table_data`` without a reset, is set aside by the
 sign-off's rule for reads that no output uses.
