@@ -139,3 +139,14 @@ MUTANT ?= none
 .PHONY: mutant-equiv
 mutant-equiv:
 	$(MUTANT_EQUIV) $(DESIGN_BUILD_DIR)/mutant_equiv/$(MUTANT) $(MUTANT)
+
+# Clock arrivals by gate group after the clock tree step (a report, for
+# comparing two trees; CTS_DB names another build's database)
+CTS_DB ?= $(FLOW_RESULTS)/4_cts.odb
+clock-gate-arrivals:
+	mkdir -p $(CHECKS_DIR)
+	ARRIVALS_DB=$(CTS_DB) ARRIVALS_SDC=$(dir $(CTS_DB))4_cts.sdc ARRIVALS_LIBS="$(CORNER_LIBS_slow_1p08V_125C)" \
+	ARRIVALS_PAD=u_pad_core_clk ARRIVALS_REPORT=$(CHECKS_DIR)/clock_gate_arrivals.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR_RUN) -threads $(CHECK_THREADS) flow/clock_gate_arrivals.tcl > $(CHECKS_DIR)/clock_gate_arrivals.log 2>&1; \
+	status=$$?; grep '^\(PASS\|FAIL\) clock-gate-arrivals' $(CHECKS_DIR)/clock_gate_arrivals.log || echo "FAIL $@: no verdict"; \
+	test $$status -eq 0 && cat $(CHECKS_DIR)/clock_gate_arrivals.txt
