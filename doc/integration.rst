@@ -40,20 +40,20 @@ on the board side.
      - Core supply power
      - Pad cells
    * - sustained back-to-back frames (``workload``)
-     - 40.11 mW
+     - 40.39 mW
      - 2.11 mW
    * - idle, ``core_clk`` running (``idle``)
      - 0.73 mW
      - 0.03 mW
    * - power virus (``virus``)
-     - 51.79 mW
+     - 52.07 mW
      - 1.97 mW
    * - memory BIST (``bist``)
-     - 47.28 mW
+     - 47.44 mW
      - 0.03 mW
 
 The figures are the power of each bench run over its window of steady
-activity at the typical corner (run 019, release 1.1). Pad cells is the pads' own power by
+activity at the typical corner (run 023, release 1.1's layout of 0973e1c). Pad cells is the pads' own power by
 their Liberty views, which does not split it between the 1.2 V and 3.3 V
 supplies and leaves out the board's 5 pF loads, so it is no estimate of the
 I/O supply's current.

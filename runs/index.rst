@@ -6,8 +6,8 @@ slow corner for setup and the fast corner for hold, in the flow's own view
 unless the record says sign-off.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``--record`` (``make signoff``), and it holds the figures of run 019, the
-sign-off of release 1.1.
+``--record`` (``make signoff``), and it holds the figures of run 023, the
+sign-off of release 1.1's layout of 0973e1c.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +219,15 @@ sign-off of release 1.1.
      - 1 track on 1 gcell edge
      - 0 router markers; sign-off antenna and LVS pass, DRC running at the record's writing
      - 801,551 um2 (flow report)
+   * - :doc:`023_release_1_1_signoff`
+     - 4f47a79
+     - make signoff from a clean clone, alone: SIGNOFF PASS and the own checks; release run after it
+     - +0.559 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 1 track on 1 gcell edge
+     - sign-off DRC and LVS pass
+     - 801,589 um2 (sign-off)
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013

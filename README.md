@@ -12,24 +12,18 @@ clocked at 85 MHz.
 and lanes in the center column, the target ring above the south pads](doc/layout.png)
 
 The routed, sealed and filled 1.1 chip of run 019 (commit 5572050), 3,880 um
-square; the idle gates sit at the west edge above the west bank column.
+square; the idle gates sit at the west edge above the west bank column. The
+layout of 0973e1c (runs 022 and 023) differs from it only in placement and
+routing, with the `test_mode` pad buffer and the bank 4 diode.
 
-**Status: release 1.1's chip was last signed off whole, SIGNOFF PASS in one
-`make signoff` call, by run 019 at commit 5572050.** The layout has changed
-since: commit 0973e1c adds a buffer near the `test_mode` pad, which clears the
-router's noise warning on that net (run 020), and an antenna diode at bank
-4's BIST address pin, which the first clean rebuild with the buffer failed
-on at sign-off (run 021). Run 022 is `make signoff` from a clean clone of
-0973e1c: the own checks passed on its build (idle run 0.721 mW against the
-release's 1.0 mW) but for the utilization check, which measured the core
-wrongly and is mended in b957ddf, and its sign-off was killed for want of
-memory after 27 checks had passed, because a release run had been started
-beside it. `signoff run --release` on the same build had passed every check it had
-ended, LVS among them, and failed mutants (24 of 30 at the pins, bar 26), with
-DRC and the record still running when this README was written (run 022).
-So release 1.1 is not yet declared. The open items are in `tb/pending` and
-under "Open" below. Release 1.0 (commit 34a7c35) stays signed off and
-buildable.
+**Status: release 1.1's chip is signed off whole: `make signoff` as one call
+from a clean clone of commit 4f47a79 gives SIGNOFF PASS, and the own checks
+pass on the same build (run 023).** Its layout scripts are those of 0973e1c:
+a buffer near the `test_mode` pad, which clears the router's noise warning on
+that net (run 020), and an antenna diode at bank 4's BIST address pin (run
+021). The idle run draws 0.721 mW against the release's 1.0 mW.
+`signoff run --release` on the same build was still running when this README was written, and fails on mutants as in runs 019 and 022 unless its draw changes; release 1.1 is not declared. The open items are in `tb/pending` and under "Open" below.
+Release 1.0 (commit 34a7c35) stays signed off and buildable.
 
 ## Release 1.1: idle power
 
@@ -43,37 +37,38 @@ throughput are unchanged; the specification's Idle gates section
 (`doc/specification.rst`) gives the always-on set, the opening rule, the
 drain time and the paths between always-on and gated registers.
 
-Figures of release 1.1 come from run 019, `make signoff` from a clean clone
-of commit 5572050 (RTL frozen at 1f2458a), and from run 022 on the layout of
-commit 0973e1c (same RTL); release 1.0's from run 015.
+Figures of release 1.1 come from run 023, `make signoff` from a clean clone
+of commit 4f47a79 (the layout scripts of 0973e1c, RTL frozen at 1f2458a), and
+from run 019, the first 1.1 sign-off (commit 5572050, without the pad buffer
+and the diode); release 1.0's from run 015.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 019) || 0973e1c (run 022) |
+| Target | Limit | Release 1.0 (run 015) | 1.1, 5572050 (run 019) | 1.1, 4f47a79 (run 023) |
 |---|---|---|---|---|
 | Idle run, standard-cell power (typical corner, own power script) | at most 1.0 mW (release 1.1) | 4.54 mW | 0.719 mW | 0.721 mW |
 | Idle share of the workload's standard-cell power | at most 15% | 13.6% | 2.1% | 2.1% |
 | core_clk insertion delay from the pad (own check) | at most 3.5 ns | 3.044 ns | 2.767 ns | 2.978 ns |
 | Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 15,250 | 15,250 |
 | Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087 | 46,087, also on both netlists | 46,087 |
-| Setup and hold, func, shift and bist, every corner | closed | +0.909 / +0.072 ns | +0.577 / +0.077 ns, 54 of 54 items | 54 of 54 items (release run); figures not read |
+| Setup and hold, func, shift and bist, every corner | closed | +0.909 / +0.072 ns | +0.577 / +0.077 ns, 54 of 54 items | +0.559 / +0.076 ns, 54 of 54 items |
 | Static IR at 1.25 times the virus power | at most 24 mV per rail | 2.704 / 2.634 mV | 2.804 / 2.711 mV | 2.865 / 2.702 mV |
 | Static IR at 1.25 times the BIST power | at most 24 mV per rail | 2.046 / 1.871 mV | 2.135 / 1.964 mV | 2.122 / 1.927 mV |
 | Power virus the highest-power run (core supply) | highest | 51.16 mW, next images 47.53 | 51.79 mW, next images 48.08 | 52.07 mW, next images 48.34 |
 | Scan shift through every chain | every bit | 8,412 of 8,412 | 8,416 of 8,416 | 8,416 of 8,416 |
 | Control outputs after reset from all-X | none unknown | 0 of 288,000 | 0 of 288,000 | 0 of 288,000 |
-| Utilization of the core | 52% planned | 51.9% | 52.4% | 51.9% (floorplan core; 55.5% by the old check, a FAIL) |
+| Utilization of the core | 52% planned | 51.9% | 52.4% | 51.9% |
 | Die | 3,855 to 3,900 um square | 3,880 um | 3,880 um | 3,880 um |
 | Mutants, all and control (bars 26 of 30, 14 of 20) | pin-level bench at a release | 26 of 30, 18 of 20 | 24 of 30, 17 of 20 (missed) | 24 of 30, 17 of 20 (missed) |
 | Mutants with the extra benches | | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% | 99.6%, 99.1% |
-| DRC and LVS of the GDS | clean | pass | pass, 226,550 instances and 40,460 nets | LVS pass (release run); DRC still running |
-| Whole sign-off | SIGNOFF PASS | PASS | PASS | not reached in one call (killed for memory after 27 checks passed) |
-| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) | FAIL on mutants (24 of 30 at the pins); DRC and record still running |
+| DRC and LVS of the GDS | clean | pass | pass, 226,550 instances and 40,460 nets | pass, sign-off DRC and LVS (26 of 26) |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS | PASS, one `make signoff` call |
+| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) | running at this README's writing |
 
 How to rebuild either release:
 
     git checkout 34a7c35 && make signoff      # release 1.0
-    git checkout 5572050 && make signoff      # the 1.1 chip last signed off whole in one call
-    git checkout 0973e1c && make signoff      # the 1.1 layout with the test_mode buffer (run 022)
+    git checkout 5572050 && make signoff      # the first 1.1 chip signed off whole (run 019)
+    git checkout 4f47a79 && make signoff      # release 1.1's chip as signed off in run 023
 
 ## Release 1.0
 
@@ -145,7 +140,7 @@ as run 014's, and so are its layout, timing, power and IR figures. The runs are 
 | Mutants caught, all and control | 26 of 30, 14 of 20 | pin-level bench: 26 of 30, 18 of 20; with the probe bench: 30 of 30, 19 of 20 | sign-off |
 | Standard cells at synthesis | about 30,000 (at most 60,000) | 28,464 with 40 windows (28,505 as sign-off counts them) | synthesis, sign-off size |
 | Die | 3,855 to 3,900 um square (locked goal) | 3,880 um square | sign-off goals |
-| Utilization of the core | 52% planned | 51.9% routed | own checks |
+| Utilization of the core | 52% planned | 51.9% routed | 51.9% |
 | Netlists equal to the RTL | proved | synthesized and routed netlists equivalent (equiv, rtl; 6 of 26,895 points by random cycles) | sign-off |
 | Setup and hold, func, shift and bist, slow, typical and fast | closed | closed, 54 of 54 items; +0.909 ns setup, +0.072 ns hold | sign-off |
 | Scan chain 0 hop through its lockup latch, shift | timed at every corner | setup +23.53 ns, hold +0.157 ns (worst over corners) | `make hop-timing` |
@@ -243,10 +238,23 @@ Release 1.1:
   that buffer showed at sign-off (run 021) is cured by a diode that the
   routed ECO puts beside the listed pin; the antenna check passes (run 022).
 - The utilization own check takes the floorplan's core, not the extent of
-  the cut rows, which had read run 022's layout as 55.5% (b957ddf).
-- Hand-off views rebuilt on run 022's build, and the hand-off notes
-  (`doc/handoff.rst`) describe that layout: pads, scan chains, hop timing,
-  scan shift, power and IR.
+  the cut rows, which had read run 022's layout as 55.5% (b957ddf); inside
+  `make signoff` it reads 51.9% (run 023).
+- Release 1.1's layout signed off whole: `make signoff` as one call from a
+  clean clone of 4f47a79, with no other sign-off beside it, gives SIGNOFF
+  PASS (29 checks, DRC, LVS and lock included) and the own checks pass on
+  the same build (run 023).
+- Hand-off views built on run 022's build, whose routed DEF and GDS equal
+  run 023's; the hand-off notes (`doc/handoff.rst`) describe that layout:
+  pads, scan chains, hop timing, scan shift, power and IR.
+- The rise of core_clk insertion from 2.767 ns (run 019) to 2.978 ns is read
+  from the tree (`make clock-gate-arrivals`, run 023): every gate group ends
+  0.04 to 0.21 ns later, because the tree builder made a tree one level
+  deeper on the placement that the pad buffer changed; the gate and root are
+  unchanged, and 0.52 ns remain to the limit.
+- DR-29 has a test: the idle gates' bench holds the host reset for 30,000
+  cycles while the chip idles and checks that the core gate runs through
+  it, that `host_ready` comes back and that both gates close again.
 
 Release 1.0:
 
@@ -300,21 +308,17 @@ Release 1.0:
 
 Release 1.1:
 
-- The layout of 0973e1c has no SIGNOFF PASS from one `make signoff` call:
-  run 022's sign-off was killed for want of memory after 27 checks had
-  passed, because a release run had been started beside it. LVS, DRC and the
-  record on that build come from the release run alone (run 022), and the
-  mended utilization check (b957ddf) has not yet run inside `make signoff`.
-  The next step is `make signoff` from a clean clone with nothing beside it.
 - At a release only the pin-level bench counts for mutants, and it catches
   24 of 30 (bar 26). The six survivors change only the enables of clock gates
   and the idle gates' drain, which no pin can show; the probe bench and the
   idle gates' bench catch all six. The locked bench cannot change in this
-  job, so `signoff run --release` fails on mutants (runs 019 and 022).
-- core_clk insertion rose from 2.767 ns (run 019) to 2.978 ns (run 022),
-  under the 3.5 ns limit; the cause has not been read from the tree yet.
+  job, so `signoff run --release` fails on mutants (runs 019 and 022; run
+  023's below). An equivalence attempt for each survivor (`make
+  mutant-equiv`, run 023) gave no answer within 30 to 50 minutes, and none
+  either for a mutant that the bench catches, so it decides nothing.
 - A held host reset keeps the core gate open (DR-29): the interface tells the
-  board to release it before the label idles.
+  board to release it before the label idles, and the idle gates' bench now
+  tests that behaviour; the power cost stays.
 
 Release 1.0 items that stay open:
 
