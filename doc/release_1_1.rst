@@ -28,37 +28,47 @@ idles, since a held host reset keeps the core clocked, and change
 Figures
 -------
 
-From run 019, ``make signoff`` as one call from a clean clone of commit
-5572050, which gave SIGNOFF PASS (29 checks, DRC, LVS and lock included) with
-the own checks passing on the same build.
+From run 023, ``make signoff`` as one call from a clean clone of commit
+4f47a79 (the layout scripts of 0973e1c, with a buffer near the ``test_mode``
+pad and an antenna diode at bank 4), which gave SIGNOFF PASS (29 checks, DRC,
+LVS and lock included) with the own checks passing on the same build. Run
+019 (commit 5572050) was the first sign-off of the 1.1 chip, before the pad
+buffer and the diode.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0
-     - Release 1.1
+     - Release 1.0 (run 015)
+     - 1.1 (run 019)
+     - 1.1 (run 023)
    * - idle run, standard-cell power (typical corner)
      - 4.54 mW
      - 0.719 mW
+     - 0.721 mW
    * - idle share of the workload
      - 13.6%
+     - 2.1%
      - 2.1%
    * - core_clk insertion delay
      - 3.044 ns
      - 2.767 ns
-   * - setup and hold, worst
+     - 2.978 ns
+   * - setup and hold, worst (sign-off)
      - +0.909 / +0.072 ns
      - +0.577 / +0.077 ns
+     - +0.559 / +0.076 ns
    * - static IR at 1.25 times the virus power
      - 2.704 / 2.634 mV
      - 2.804 / 2.711 mV
+     - 2.865 / 2.702 mV
 
 Not yet done
 ------------
 
-Release 1.1 is not declared. ``signoff run --release`` on run 019's build
-gave SIGNOFF FAIL on mutants alone: the pin-level bench catches 24 of 30
-against the release bar of 26, and the six survivors change only clock-gate
-enables and an idle gate's drain, which no pin shows. Parts of the hand-off
-notes still describe release 1.0's layout.
+Release 1.1 is not declared. ``signoff run --release`` gives SIGNOFF FAIL
+on mutants alone on the builds of runs 019 and 022, and fails mutants again
+on run 023's build: the pin-level bench catches 24 of 30 against the release
+bar of 26, and the six survivors change only clock-gate enables and an idle
+gate's drain, which no pin shows. The locked bench cannot change within
+this release.

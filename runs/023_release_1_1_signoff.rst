@@ -86,7 +86,19 @@ Release run on the same build
 
 ``signoff run signoff/onitsha_tcon.toml --release -j 8`` with its own output
 folder, started on the same build once the sign-off inside ``make signoff``
-had ended (06:54 UTC). It was still running when this record was written.
+had ended (06:54 UTC), with CI beside it for its last 15 minutes. When this
+record was written it had passed every check that had ended but one, LVS
+(26 of 26) among them, and failed mutants as in runs 019 and 022:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 3818 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  lvs          26 of 26 items passed, 5649 s
+
+DRC (the density deck, over 80 minutes in) and the record check were still
+running at 09:10 UTC, so this run has no verdict line; with mutants failed
+it cannot pass, and release 1.1 is not declared.
 
 Clock insertion
 ---------------

@@ -22,7 +22,7 @@ pass on the same build (run 023).** Its layout scripts are those of 0973e1c:
 a buffer near the `test_mode` pad, which clears the router's noise warning on
 that net (run 020), and an antenna diode at bank 4's BIST address pin (run
 021). The idle run draws 0.721 mW against the release's 1.0 mW.
-`signoff run --release` on the same build was still running when this README was written, and fails on mutants as in runs 019 and 022 unless its draw changes; release 1.1 is not declared. The open items are in `tb/pending` and under "Open" below.
+`signoff run --release` on the same build fails mutants as in runs 019 and 022 (24 of 30 at the pins, bar 26) and passes LVS; its DRC and record were still running when this README was written. Release 1.1 is not declared. The open items are in `tb/pending` and under "Open" below.
 Release 1.0 (commit 34a7c35) stays signed off and buildable.
 
 ## Release 1.1: idle power
@@ -62,7 +62,7 @@ and the diode); release 1.0's from run 015.
 | Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% | 99.6%, 99.1% |
 | DRC and LVS of the GDS | clean | pass | pass, 226,550 instances and 40,460 nets | pass, sign-off DRC and LVS (26 of 26) |
 | Whole sign-off | SIGNOFF PASS | PASS | PASS | PASS, one `make signoff` call |
-| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) | running at this README's writing |
+| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) | FAIL on mutants (24 of 30 at the pins); LVS pass; DRC and record still running |
 
 How to rebuild either release:
 
@@ -176,7 +176,7 @@ scan checks and a check that each of them fails on a bad input; the
 placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
 the early sign-off of the placed DEF, and the idle gates' bench runs inside
-it as an extra bench. It passed in 17 minutes at commit c4cef46, from a clean
+it as an extra bench. It passed in 15 minutes at commit 5b3527d, from a clean
 clone with an empty HOME, with a release run busy beside it (10 minutes at
 bdf8fd2 alone).
 
@@ -312,8 +312,7 @@ Release 1.1:
   24 of 30 (bar 26). The six survivors change only the enables of clock gates
   and the idle gates' drain, which no pin can show; the probe bench and the
   idle gates' bench catch all six. The locked bench cannot change in this
-  job, so `signoff run --release` fails on mutants (runs 019 and 022; run
-  023's below). An equivalence attempt for each survivor (`make
+  job, so `signoff run --release` fails on mutants (runs 019, 022 and 023). An equivalence attempt for each survivor (`make
   mutant-equiv`, run 023) gave no answer within 30 to 50 minutes, and none
   either for a mutant that the bench catches, so it decides nothing.
 - A held host reset keeps the core gate open (DR-29): the interface tells the
