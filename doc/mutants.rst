@@ -137,5 +137,33 @@ So the comparison neither proves the six survivors equal to the chip nor
 tells them apart from a real fault, and the argued equivalences above stay
 arguments. The script fails on every run that is not a proof.
 
+The sign-off's proof with a longer limit
+----------------------------------------
+
+The sign-off replaces a mutant that its own proof shows to change no output
+(from a start of zeros, with latches and instances cut out), and takes one
+still undecided after its limit as a survivor. Run 024 asked whether a
+longer limit would decide the power-only survivors:
+
+- A mutants-only sign-off run from a scratch copy of the configuration with
+  ``patience = 20`` and without the extra benches (the pin-level bench
+  alone, as at a release) gave the same result as the release runs, 24 of
+  30. Each mutant's proof command (``mutants/proofs/proofN.log.cmd``) still
+  ran under a CPU limit of 20 seconds: the patience setting, which the
+  sign-off's help says multiplies every tool's time-out, did not reach it.
+- The proof command of mutants 0, 14, 20, 22 and 30, repeated by hand on the
+  sign-off's own model of each with the CPU limit raised to 30 minutes:
+  mutants 0 and 22 are not equivalent in that model, with a difference in
+  its first frame (the sign-off's log of the release run shows the same for
+  mutant 15); mutants 14, 20 and 30 ended undecided after 7 to 8 minutes,
+  when the prover's own per-frame limit ran out.
+
+The model's inputs carry no names that lead back to the chip's pins, and the
+first-frame differences of mutants 0, 15 and 22 were not traced to a port,
+so they neither confirm nor refute the arguments above. A longer limit
+would not have moved the release bar: at most mutants 14, 20 and 30 could
+have been replaced, and none was decided. The patience setting's reach is
+recorded here, not as a pending row, since it changes no verdict.
+
 Mutant 24, ``u_mbist.table_data`` without a reset, is set aside by the
 sign-off's rule for reads that no output uses.
