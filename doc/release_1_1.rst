@@ -67,8 +67,9 @@ Not yet done
 ------------
 
 Release 1.1 is not declared. ``signoff run --release`` gives SIGNOFF FAIL
-on mutants alone on the builds of runs 019 and 022, and fails mutants again
-on run 023's build: the pin-level bench catches 24 of 30 against the release
+on mutants alone on the builds of runs 019 and 022, and again on run 023's
+build (run 024, where DRC, LVS and the record pass): the pin-level bench
+catches 24 of 30 against the release
 bar of 26, and the six survivors change only clock-gate enables and an idle
 gate's drain, which no pin shows. The locked bench cannot change within
 this release.

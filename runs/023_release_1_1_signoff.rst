@@ -98,7 +98,8 @@ record was written it had passed every check that had ended but one, LVS
 
 DRC (the density deck, over 80 minutes in) and the record check were still
 running at 09:10 UTC, so this run has no verdict line; with mutants failed
-it cannot pass, and release 1.1 is not declared.
+it cannot pass, and release 1.1 is not declared. Run 024 repeats it to its verdict:
+SIGNOFF FAIL on mutants alone.
 
 Clock insertion
 ---------------

@@ -228,6 +228,15 @@ sign-off of release 1.1's layout of 0973e1c.
      - 1 track on 1 gcell edge
      - sign-off DRC and LVS pass
      - 801,589 um2 (sign-off)
+   * - :doc:`024_release_run_verdict`
+     - 4f47a79
+     - the release run on run 023's build, to its verdict: SIGNOFF FAIL on mutants alone; the mutants' proof with a longer limit
+     - +0.559 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - n/a (run 023's build)
+     - sign-off DRC and LVS pass
+     - 801,589 um2 (sign-off)
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013

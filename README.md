@@ -22,7 +22,10 @@ pass on the same build (run 023).** Its layout scripts are those of 0973e1c:
 a buffer near the `test_mode` pad, which clears the router's noise warning on
 that net (run 020), and an antenna diode at bank 4's BIST address pin (run
 021). The idle run draws 0.721 mW against the release's 1.0 mW.
-`signoff run --release` on the same build fails mutants as in runs 019 and 022 (24 of 30 at the pins, bar 26) and passes LVS; its DRC and record were still running when this README was written. Release 1.1 is not declared. The open items are in `tb/pending` and under "Open" below.
+`signoff run --release` on the same build (run 024) gives SIGNOFF FAIL on
+mutants alone, as in runs 019 and 022 (24 of 30 at the pins, bar 26): every
+other check passes, DRC, LVS and the record among them. Release 1.1 is not
+declared. The open items are in `tb/pending` and under "Open" below.
 Release 1.0 (commit 34a7c35) stays signed off and buildable.
 
 ## Release 1.1: idle power
@@ -62,7 +65,7 @@ and the diode); release 1.0's from run 015.
 | Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% | 99.6%, 99.1% |
 | DRC and LVS of the GDS | clean | pass | pass, 226,550 instances and 40,460 nets | pass, sign-off DRC and LVS (26 of 26) |
 | Whole sign-off | SIGNOFF PASS | PASS | PASS | PASS, one `make signoff` call |
-| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) | FAIL on mutants (24 of 30 at the pins); LVS pass; DRC and record still running |
+| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) | FAIL on mutants alone (24 of 30 at the pins), run 024 |
 
 How to rebuild either release:
 
@@ -312,9 +315,19 @@ Release 1.1:
   24 of 30 (bar 26). The six survivors change only the enables of clock gates
   and the idle gates' drain, which no pin can show; the probe bench and the
   idle gates' bench catch all six. The locked bench cannot change in this
-  job, so `signoff run --release` fails on mutants (runs 019, 022 and 023). An equivalence attempt for each survivor (`make
-  mutant-equiv`, run 023) gave no answer within 30 to 50 minutes, and none
-  either for a mutant that the bench catches, so it decides nothing.
+  job, so `signoff run --release` fails on mutants alone (runs 019, 022
+  and 024). An equivalence attempt for each survivor (`make mutant-equiv`,
+  run 023) gave no answer within 30 to 50 minutes, and none either for a
+  mutant that the bench catches, so it decides nothing. The sign-off's own
+  proof, repeated with its limit raised from 20 seconds to 30 minutes
+  (run 024), finds mutants 0 and 22 not equivalent in its model's first
+  frame, as it does mutant 15, and leaves 14, 20 and 30 undecided; the
+  first-frame differences were not traced to a pin, so the power-only
+  arguments for 0, 15 and 22 in `doc/mutants.rst` stand against them
+  unconfirmed. `patience = 20` did not raise that 20-second limit, though
+  the sign-off's help says it multiplies every tool's time-out; a longer
+  limit would not have reached the bar, so this is written down and not
+  listed as a pending row.
 - A held host reset keeps the core gate open (DR-29): the interface tells the
   board to release it before the label idles, and the idle gates' bench now
   tests that behaviour; the power cost stays.
