@@ -179,9 +179,9 @@ scan checks and a check that each of them fails on a bad input; the
 placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
 the early sign-off of the placed DEF, and the idle gates' bench runs inside
-it as an extra bench. It passed in 15 minutes at commit 5b3527d, from a clean
-clone with an empty HOME, with a release run busy beside it (10 minutes at
-bdf8fd2 alone).
+it as an extra bench. It passed in 13 minutes at commit fdc1e77, from a clean
+clone with an empty HOME and nothing else running (15 minutes at 5b3527d
+with a release run busy beside it).
 
 Other targets:
 
