@@ -151,7 +151,7 @@ longer limit would decide the power-only survivors:
   30. Each mutant's proof command (``mutants/proofs/proofN.log.cmd``) still
   ran under a CPU limit of 20 seconds: the patience setting, which the
   sign-off's help says multiplies every tool's time-out, did not reach it.
-- The proof command of mutants 0, 14, 20, 22 and 30, repeated by hand on the
+- The proof command of mutants 0, 14, 20, 22 and 30, repeated outside the sign-off on the
   sign-off's own model of each with the CPU limit raised to 30 minutes:
   mutants 0 and 22 are not equivalent in that model, with a difference in
   its first frame (the sign-off's log of the release run shows the same for

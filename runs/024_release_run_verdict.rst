@@ -71,7 +71,7 @@ configuration that is not committed:
   survivors. Every proof command in ``mutants/proofs/proofN.log.cmd`` still
   carried a CPU limit of 20 seconds.
 - The same run again (about ten minutes) kept each mutant's model, and the
-  proof command of mutants 0, 14, 20, 22 and 30 ran by hand on it with the
+  proof command of mutants 0, 14, 20, 22 and 30 ran again on it, outside the sign-off, with the
   CPU limit at 30 minutes, one core each:
 
 .. list-table::
