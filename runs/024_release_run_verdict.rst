@@ -70,9 +70,11 @@ configuration that is not committed:
   ``signoff run ... --only mutants -j 8`` (560 s) gave 24 of 30, the same
   survivors. Every proof command in ``mutants/proofs/proofN.log.cmd`` still
   carried a CPU limit of 20 seconds.
-- The same run again (about ten minutes) kept each mutant's model, and the
-  proof command of mutants 0, 14, 20, 22 and 30 ran again on it, outside the sign-off, with the
-  CPU limit at 30 minutes, one core each:
+- The same run again (about ten minutes), with each mutant's model copied
+  out of its proofs folder as it appeared (the sign-off removes them), and
+  the proof command of mutants 0, 14, 20, 22 and 30 run again on those
+  copies, outside the sign-off, with the CPU limit at 30 minutes, one core
+  each:
 
 .. list-table::
    :header-rows: 1
