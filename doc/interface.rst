@@ -270,7 +270,8 @@ The first word of a packet is its header. Bits [31:28] give the type.
 
 Packets are executed in the order received. A packet that must wait (a window
 while the staged set is full, a load while frames run) holds back every later
-packet.
+packet. After a host reset's flush a window can also wait up to 80 core
+cycles, while the fill windows that stay staged close up.
 
 Rectangles
 ~~~~~~~~~~

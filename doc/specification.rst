@@ -225,6 +225,13 @@ pair0), with W = pair1 - pair0 + 1 pairs. Its targets are nibbles 2(j mod 4)
 and 2(j mod 4) + 1 of the ring word at pointer base + j div 4. A multiplier of
 7 by 7 bits forms j, on a stage of its own.
 
+A host flush drops the staged image windows where they lie, and the windows
+that stay then close up. On alternate cycles the even or the odd slots take
+the window from the slot above when they hold none, and an empty top slot
+leaves the count, so the set ends up counting only the windows it holds, in
+their order of arrival. This takes at most 80 cycles, during which
+``stage_ready`` is low. A flush that keeps no window empties the set at once.
+
 The staged set becomes the active set when the match stage takes pair 0 of a
 frame. The active set is cleared when the match stage has taken the frame's last
 pair. The ring space of its image windows is released once ``target_fetch`` has
@@ -450,7 +457,8 @@ waveform tables and lanes, one for the window table's match stages, and one for
 ``row_output``. ``frame_scheduler`` opens the column, lanes and row-output
 gates a few cycles before a frame or clearing pass and closes them a few
 cycles after. The match gate opens for frames, and for each staging write or
-drop, since the staged set lives on its clock. The window table's active set
+drop and while the staged set closes up after a drop, since the staged set
+lives on its clock. The window table's active set
 loads only at a frame's pair 0, so its fields sit behind a gate of their own
 instead of a hold multiplexer on every bit. That gate opens only then, since
 its registers have no reset value. Every other gate is open while the core is

@@ -129,12 +129,13 @@ module pixel_pipeline #(
 
     // Match clock
     // The staged set lives on this clock too, so the gate also opens for each
-    // staging write and for a drop.
+    // staging write, for a drop and while the kept windows close up after it.
     logic match_clk;
     logic match_enable;
+    logic staged_packing;
 
     // Open during reset, like every gate of the core
-    assign match_enable = match_clock_enable || stage_valid || drop_staged_images || !rst_n;
+    assign match_enable = match_clock_enable || stage_valid || drop_staged_images || staged_packing || !rst_n;
 
     clock_gate u_match_gate (
         .clk        (clk),
@@ -180,6 +181,7 @@ module pixel_pipeline #(
         .frame_fetched     (frame_fetched),
         .windows_staged    (windows_staged),
         .windows_busy      (windows_busy),
+        .staged_packing    (staged_packing),
         .image_hold        (image_hold),
         .image_hold_ptr    (image_hold_ptr)
     );

@@ -34,6 +34,7 @@ module window_table #(
     input  logic        frame_fetched,
     output logic        windows_staged,
     output logic        windows_busy,
+    output logic        staged_packing,
     output logic        image_hold,
     output logic [9:0]  image_hold_ptr
 );
@@ -80,11 +81,58 @@ module window_table #(
     assign take_frame = frame_pair && seq_first;
     assign retire = frame_pair && seq_last;
 
-    assign stage_ready = staged_count != FULL_COUNT;
+    // Closing up after a flush
+    // A flush drops the staged image windows where they lie. The windows that
+    // stay then close up: on alternate cycles the even or the odd slots take
+    // the window above them when they hold none, and an empty top slot leaves
+    // the count. The set thus ends up counting only the windows it holds, in
+    // their order of arrival. Each move is decided by two neighbours alone,
+    // so nothing long sits in front of the slots' selects. Staging waits
+    // meanwhile, for at most 2 x WINDOW_COUNT cycles.
+    logic [WINDOW_COUNT-1:0] hole;
+    logic [WINDOW_COUNT-1:0] kept;
+    logic [WINDOW_COUNT-1:0] move_down;
+    logic [WINDOW_COUNT-1:0] move_away;
+    logic                    odd_phase;
+    logic                    top_hole;
+
+    // The top slot has no slot above it; the index stays in range.
+    function automatic int above(input int slot);
+        return (slot == WINDOW_COUNT - 1) ? slot : slot + 1;
+    endfunction
+
+    always_comb begin
+        for (int slot = 0; slot < WINDOW_COUNT; slot++) begin
+            hole[slot] = !staged_valid[slot] && COUNT_BITS'(slot) < staged_count;
+            kept[slot] = staged_valid[slot] && !(drop_staged_images && staged_image[slot]);
+        end
+
+        for (int slot = 0; slot < WINDOW_COUNT; slot++) begin
+            move_down[slot] = slot != WINDOW_COUNT - 1 && (slot % 2 == 1) == odd_phase
+                && hole[slot] && staged_valid[above(slot)];
+        end
+        move_away = move_down << 1;
+
+        top_hole = 1'b0;
+        for (int slot = 0; slot < WINDOW_COUNT; slot++) begin
+            if (COUNT_BITS'(slot + 1) == staged_count && !staged_valid[slot]) top_hole = 1'b1;
+        end
+    end
+
+    assign staged_packing = |hole;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            odd_phase <= 1'b0;
+        end else if (staged_packing) begin
+            odd_phase <= !odd_phase;
+        end
+    end
+
+    assign stage_ready = staged_count != FULL_COUNT && !staged_packing;
     assign accept = stage_valid && stage_ready;
 
-    // A flush that leaves only holes behind restarts the set, so that the
-    // holes cannot keep it full while no frame is due to empty it.
+    // A flush that leaves only holes behind restarts the set at once.
     assign drop_empties = drop_staged_images && !(|(staged_valid & ~staged_image));
     assign restart = take_frame || drop_empties;
     assign write_index = restart ? '0 : staged_count;
@@ -96,6 +144,8 @@ module window_table #(
             staged_count <= '0;
         end else if (restart) begin
             staged_count <= COUNT_BITS'(accept);
+        end else if (top_hole) begin
+            staged_count <= staged_count - 1'b1;
         end else if (accept) begin
             staged_count <= staged_count + 1'b1;
         end
@@ -110,22 +160,36 @@ module window_table #(
                     staged_valid[slot] <= 1'b1;
                 end else if (take_frame) begin
                     staged_valid[slot] <= 1'b0;
-                end else if (drop_staged_images && staged_image[slot]) begin
+                end else if (move_down[slot]) begin
+                    staged_valid[slot] <= kept[above(slot)];
+                end else if (move_away[slot]) begin
                     staged_valid[slot] <= 1'b0;
+                end else begin
+                    staged_valid[slot] <= kept[slot];
                 end
             end
         end
     end
 
+    // The fields load on an offer alone, which keeps the close-up logic off
+    // their select. An offer that is not accepted writes only a slot at or
+    // above the count, which holds no window, and comes again.
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < WINDOW_COUNT; slot++) begin
-            if (accept && write_index == COUNT_BITS'(slot)) begin
+            if (stage_valid && write_index == COUNT_BITS'(slot)) begin
                 staged_image[slot] <= stage_image;
                 staged_data[slot] <= stage_image ? stage_base[8:0] : {6'd0, stage_target};
                 staged_pair0[slot] <= stage_rect[6:0];
                 staged_pair1[slot] <= stage_rect[13:7];
                 staged_row0[slot] <= stage_rect[20:14];
                 staged_row1[slot] <= stage_rect[27:21];
+            end else if (move_down[slot]) begin
+                staged_image[slot] <= staged_image[above(slot)];
+                staged_data[slot] <= staged_data[above(slot)];
+                staged_pair0[slot] <= staged_pair0[above(slot)];
+                staged_pair1[slot] <= staged_pair1[above(slot)];
+                staged_row0[slot] <= staged_row0[above(slot)];
+                staged_row1[slot] <= staged_row1[above(slot)];
             end
         end
     end

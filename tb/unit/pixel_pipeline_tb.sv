@@ -9,6 +9,7 @@ module pixel_pipeline_tb #(
     localparam int LAST_PAIR = FRAME_PAIRS - 1;
     localparam int MAX_WINDOWS = 4096;
     localparam int STORE_WORDS = 65536;
+    localparam int CLOSE_LIMIT = 2 * WINDOW_COUNT;
 
     // Clock and ports
     logic         clk = 1'b0;
@@ -50,6 +51,7 @@ module pixel_pipeline_tb #(
         .WINDOW_COUNT(WINDOW_COUNT)
     ) dut (
         .clk               (clk),
+        .free_clk          (clk),
         .rst_n             (rst_n),
         .test_mode         (1'b0),
         .scan_en           (1'b0),
@@ -310,6 +312,7 @@ module pixel_pipeline_tb #(
 
     // Targets of the first and last pairs per frame, for the directed checks
     logic [2:0] first_even [int];
+    logic [2:0] row2_even [int];
     logic [2:0] last_even [int];
 
     // Monitor state
@@ -342,6 +345,7 @@ module pixel_pipeline_tb #(
     int due_since = -1;
     int reads_seen = 0;
     int staged_slots = 0;
+    int closing_from = -1;
     int idle_run = 0;
     bit clear_running = 1'b0;
     int issue_frame_at [$];
@@ -373,6 +377,7 @@ module pixel_pipeline_tb #(
             issue_pair_at.delete();
             issue_frame_at.delete();
             staged_slots = 0;
+            closing_from = -1;
             idle_run = 0;
             clear_running = 1'b0;
             pass_is_clear = 1'b0;
@@ -410,8 +415,15 @@ module pixel_pipeline_tb #(
                 if (idle_run >= 3) begin
                     check(load_allowed, $sformatf("load_allowed low on an idle pipeline (cycle %0d)", cycle));
                 end
-                check(stage_ready == (staged_slots < WINDOW_COUNT),
-                      $sformatf("stage_ready %0d with %0d slots used", stage_ready, staged_slots));
+                if (closing_from >= 0 && stage_ready) closing_from = -1;
+                if (closing_from >= 0) begin
+                    check(cycle - closing_from <= CLOSE_LIMIT,
+                          $sformatf("staged set still closing up %0d cycles after a drop", cycle - closing_from));
+                    check(match_enable, $sformatf("match clock closed while the staged set closes up (cycle %0d)", cycle));
+                end else begin
+                    check(stage_ready == (staged_slots < WINDOW_COUNT),
+                          $sformatf("stage_ready %0d with %0d slots used (cycle %0d)", stage_ready, staged_slots, cycle));
+                end
                 hold = oldest_image(staged_ids);
                 if (oldest_image(match_ids) >= 0) hold = oldest_image(match_ids);
                 if (drain_ids.size() != 0 && oldest_image(drain_ids) >= 0) hold = oldest_image(drain_ids);
@@ -502,7 +514,8 @@ module pixel_pipeline_tb #(
                 check(bank_clock_enable && wave_clock_enable, "clock enables closed within 14 cycles of the last issue");
             end
             if ((bank_clock_enable || wave_clock_enable || match_enable)
-                && cycle - last_issue > 24 && !seq_valid && !stage_valid && !drop_staged_images) begin
+                && cycle - last_issue > 24 && !seq_valid && !stage_valid && !drop_staged_images
+                && closing_from < 0) begin
                 if (enable_idle_since < 0) enable_idle_since = cycle;
                 check(cycle - enable_idle_since < 6, $sformatf("clock enable open while idle (cycle %0d)", cycle));
             end else begin
@@ -527,6 +540,7 @@ module pixel_pipeline_tb #(
                                     target_even, target_odd, want.even, want.odd));
                 end
                 if (pair == 0) first_even[frame_of] = target_even;
+                if (pair == 250) row2_even[frame_of] = target_even;
                 if (pair == LAST_PAIR) last_even[frame_of] = target_even;
                 if (pair == LAST_PAIR) drain_ids.delete();
             end
@@ -538,6 +552,7 @@ module pixel_pipeline_tb #(
                     match_ids = staged_ids;
                     staged_ids.delete();
                     staged_slots = 0;
+                    closing_from = -1;
                     frame_windows[match_frame] = match_ids.size();
                     foreach (match_ids[k]) w_frame[match_ids[k]] = match_frame;
                     check(match_ids.size() != 0 || recheck_expected || due_acc || last_due,
@@ -568,15 +583,17 @@ module pixel_pipeline_tb #(
                 end
             end
 
-            // Staging; a drop leaves holes unless nothing is left
+            // Staging; the windows that a drop keeps close up, and staging
+            // waits for that unless nothing is left
             if (drop_staged_images) begin
                 int kept[$];
                 kept.delete();
                 foreach (staged_ids[k]) begin
                     if (!w_image[staged_ids[k]]) kept.push_back(staged_ids[k]);
                 end
+                if (kept.size() != 0 && kept.size() != staged_ids.size() && closing_from < 0) closing_from = cycle + 1;
                 staged_ids = kept;
-                if (kept.size() == 0) staged_slots = 0;
+                staged_slots = kept.size();
             end
             if (stage_valid && stage_ready) begin
                 staged_ids.push_back(offer_id);
@@ -929,6 +946,40 @@ module pixel_pipeline_tb #(
         cycles(60000);
         check(frame_starts == count, "a frame started with only dropped windows");
         check(load_allowed, "load not allowed after a drop");
+
+        // A drop in a set of alternating fill and image windows: the kept
+        // fills close up, and 20 new windows join them in the same frame, the
+        // last a keep window over a kept fill
+        cfg_frame_period = 24'd70000;
+        first = new_fill(0, 0, 0, 0, 7);
+        offer(first);
+        wait_seq(500);
+        ring_next = 0;
+        ids = {};
+        for (int k = 0; k < 30; k++) begin
+            if (k % 2 == 0) ids.push_back(new_fill(2, 2, k, k, 1 + k % 5));
+            else ids.push_back(new_image(2, 2, k, k, 0));
+        end
+        foreach (ids[k]) offer(ids[k]);
+        cycles(2000);
+        drop_staged_images = 1'b1;
+        cycles(1);
+        drop_staged_images = 1'b0;
+        check(!stage_ready, "staged set ready while its holes close");
+        for (int k = 30; k < 49; k++) ids.push_back(new_fill(2, 2, k, k, 1 + k % 5));
+        ids.push_back(new_fill(2, 2, 0, 0, 6));
+        for (int k = 30; k < 50; k++) offer(ids[k]);
+        check(staged_ids.size() == 35, "drop and refill did not leave 35 windows staged");
+        wait_frames_idle(300000);
+        foreach (ids[k]) begin
+            if (k < 30 && k % 2 == 1) begin
+                check(w_frame[ids[k]] < 0, $sformatf("dropped image window %0d took part in a frame", k));
+            end else begin
+                check(w_frame[ids[k]] == w_frame[first] + 1,
+                      $sformatf("window %0d in frame %0d, expected %0d", k, w_frame[ids[k]], w_frame[first] + 1));
+            end
+        end
+        check(row2_even[w_frame[first] + 1] == 3'd7, "keep window did not mask the kept fill");
         cfg_frame_period = 24'd0;
 
         // Held targets: a band change and a load each run one recheck frame
