@@ -168,7 +168,8 @@ The source drivers must sample ``src_data`` on both edges of ``src_clk``. Each
 burst starts with a rising edge and ends with ``src_clk`` low. A row of 250
 pixels is padded to 256 pixel slots, and the last six slots are zeros. Rows
 follow every 125 core cycles (1.47 us), and a frame of 122 rows takes 15,250
-cycles (179.4 us). Frames start at the programmed ``frame_period``.
+cycles (179.4 us). Frames start at the programmed ``frame_period``, with the
+exceptions that the interface specification gives under Pixel behaviour.
 
 Host connection
 ---------------
@@ -205,13 +206,17 @@ The test pins are on the east side. In normal use ``test_mode`` and
 tied low or taken to test points, and ``scan_out[3:0]``, ``bist_done`` and
 ``bist_fail`` can be left open or taken to test points.
 
-The memory BIST can be run on the board. With both clocks at their functional
-rates, ``test_mode`` high and ``scan_en`` low, a rising edge on ``bist_start``
-runs March C- on all eleven macros. ``bist_done`` rises within 50,000 core
-cycles (0.59 ms), and ``bist_fail`` is high with it if any macro failed. The
-host must send nothing while ``test_mode`` is high. BIST overwrites every
-macro, so ``test_mode`` is taken low and a core reset and a waveform load follow
-before the chip is used again.
+The memory BIST can be run on the board if the board can stop ``core_clk``
+around each change of ``test_mode``. With both clocks stopped, ``test_mode`` is
+raised with ``scan_en`` low, and both clocks are then started at their
+functional rates. A rising edge on ``bist_start`` runs March C- on all eleven
+macros. ``bist_done`` rises within 50,000 core cycles (0.59 ms), and
+``bist_fail`` is high with it if any macro failed. The host must send nothing
+while ``test_mode`` is high. BIST overwrites every macro, so the clocks are
+stopped again, ``core_rst_n`` is asserted, ``bist_start`` and ``test_mode`` are
+taken low, the clocks are started and ``core_rst_n`` is released, and a
+waveform load follows before the chip is used again. On a board whose
+oscillator cannot be stopped, BIST is for the tester only.
 
 Scan (``test_mode`` and ``scan_en`` high, four chains) is meant for the tester
 and is not used on the board.

@@ -184,8 +184,8 @@ resets.
 **Host reset alone.** The link's byte packer is cleared and ``host_ready`` is
 low. A partly received word is lost. The core sees the reset through a
 synchronizer and flushes the ring: the packet being parsed is abandoned,
-staged image windows are dropped, and every word that is in the ring when the
-flush starts is discarded. Windows of the frame that is running keep their
+staged image windows are dropped (staged fill windows stay staged), and every
+word that is in the ring when the flush starts is discarded. Windows of the frame that is running keep their
 targets and finish. ``host_ready`` rises only once the host is out of reset
 and the flush has been acknowledged, so the first byte that the host sends
 after that starts a new packet.
@@ -217,8 +217,10 @@ first byte of a word goes to bits [7:0]. The host sends whole packets, made of
 whole words.
 
 ``host_ready`` is high when both domains are out of reset, no flush is pending,
-and the ring has room for at least eight more words. At full rate (one byte per
-host cycle) the link carries 12.5 M words per second.
+and fewer than 504 of the ring's 512 words are in use. At full rate (one byte
+per host cycle) the link carries 12.5 M words per second. ``host_clk`` may run
+at any rate up to 50 MHz, and may stop between packets once two rising edges
+have followed the last byte.
 
 A word enters the ring at the second rising edge of ``host_clk`` after the
 edge that transfers its last byte. The parser takes it at the seventh rising
@@ -234,7 +236,8 @@ waits for the gate, and ``host_ready`` depends on the ring's room alone.
 Packets
 -------
 
-The first word of a packet is its header. Bits [31:28] give the type.
+The first word of a packet is its header. Bits [31:28] give the type, and
+header bits outside the fields listed below are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +303,12 @@ A window descriptor is dropped, and its target words are skipped, when its
 rectangle is invalid, when N is wrong or over 240, or when the waveform tables
 are invalid (after a reset, or during or after an unfinished load).
 
-Up to 40 windows are in use at once. They wait in the staged set, which holds 40 of them. The staged set becomes
-the active set when the next frame starts, and the active set is retired when
-that frame's last pixel has been matched. A window is therefore offered to
-every pixel it covers in exactly one frame. An image window is staged only once
-all its target words are in the ring.
+Up to 40 windows take part in a frame, and up to 40 more can be staged while it
+runs. They wait in the staged set, which holds 40 of them. The staged set
+becomes the active set when the next frame starts, and the active set is
+retired when that frame's last pixel has been matched. A window is therefore
+offered to every pixel it covers in exactly one frame. An image window is
+staged only once all its target words are in the ring.
 
 In a frame, each pixel takes its target from the newest active window (the last
 one received) that covers it, and only from that window. A keep nibble of the
@@ -374,14 +378,16 @@ itself are refresh waveforms.
 A load, or a band write, waits until no frame is running, no window is staged
 or active, and the last frame ended with no pixel in transition and no queued
 target that could start. A queued target that the DC-balance limit holds back
-does not delay it. The tables are invalid from the header until the last word
-is written, and the load's words are freed as they are written. After a load
-or a band change the chip scans the current band's 72 table words to find each
-transition's peak charge (2,300 to 3,000 cycles), and no frame starts before the
-scan ends. A window descriptor that arrives before the scan ends waits in the
-parser until it has ended, and so does every packet behind it. Such a window
-is not staged yet: a host reset during the scan abandons it, like any packet
-being parsed, and the flush discards the packets behind it. If any pixel has a queued target, one frame then runs so that the
+does not delay it. The tables are invalid from the moment the load stops
+waiting until its last word is written. A load abandoned while it waits leaves
+them valid. The load's words are freed as they are written. After a load or any
+band write, also of the band already set, the chip scans the current band's 72
+table words to find each transition's peak charge (2,300 to 3,000 cycles), and
+no frame starts before the scan ends. A window descriptor that arrives before
+the scan ends waits in the parser until it has ended, and so does every packet
+behind it. Such a window is not staged yet: a host reset during the scan
+abandons it, like any packet being parsed, and the flush discards the packets
+behind it. If any pixel has a queued target, one frame then runs so that the
 held targets are checked against the new waveforms.
 
 Pixel behaviour
@@ -413,7 +419,8 @@ order.
 2. **Start.** If the pixel is idle, the first queue entry (head, then tail)
    whose transition (source, entry) may start is started: the target color
    becomes that entry, the phase 0, and the entry and every entry ahead of it
-   leave the queue. An idle pixel whose queue entries cannot start keeps them.
+   leave the queue, and a tail that remains becomes the head. An idle pixel
+   whose queue entries cannot start keeps them.
 
 3. **Drive.** If the pixel is in transition, the level at its phase is sent to
    the panel and its step is added to the charge. The phase then advances; after
@@ -422,8 +429,14 @@ order.
 
 After the last pixel of a frame, another frame is due when some pixel is in
 transition, or has a queued target that may start, or a window is staged.
-Frames start at the frame period; when none is due, the clocks of the pixel
-pipeline, the banks and the tables stop.
+Frames start at the frame period, and the first frame after a reset starts as
+soon as it is due. When no window is staged and only pixels in the last 14
+pairs of a frame (row 121, pairs 111 to 124) make the next one due, the next
+frame starts 15,259 to 15,264 cycles after it, or at the period if that is
+later. It starts 15,264 cycles after it when pair 124 is among them, one cycle
+earlier for each pair that the rightmost of them lies further left, and 15,259
+cycles after it when that is pair 119 or one left of it. When no frame is due,
+the clocks of the pixel pipeline, the banks and the tables stop.
 
 Panel output
 ------------
@@ -451,11 +464,11 @@ With the first byte of a burst on ``src_data`` in core cycle B:
    * - ``gate_start``
      - high in cycle B + 65 of row 0 only
    * - ``gate_enable``, ``src_enable``
-     - high from cycle B + 65 of row 0 until 125 cycles after row 121's
-       ``gate_step``
+     - high from cycle B + 65 of row 0 through cycle B + 189 of row 121
 
-Rows follow each other every 125 cycles, and in back-to-back frames
-``gate_start`` pulses every 15,250 cycles.
+Rows follow each other every 125 cycles. With a frame period of 15,250 or
+less, frames follow back to back and ``gate_start`` pulses every 15,250
+cycles, except where only the last 14 pairs make a frame due (Pixel behaviour).
 
 Memory BIST
 -----------

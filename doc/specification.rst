@@ -297,8 +297,8 @@ acknowledged by a four-phase handshake through synchronizers.
      -
    * - 2
      -
-     - sees ``flush_req``: abandons the packet, drops staged image windows,
-       waits for the running frame's image windows to retire
+     - sees ``flush_req``: abandons the packet, drops staged image windows
+       (staged fill windows stay staged), waits for the running frame's image windows to retire
    * - 3
      -
      - walks read and free pointers to the synchronized write pointer,
