@@ -58,9 +58,10 @@ def mutant_14():
 
 
 def mutant_15():
-    # '!rst_n' stuck at 0 in the match gate's enable
-    replace("rtl/pixel_pipeline.sv", "match_clock_enable || stage_valid || drop_staged_images || !rst_n;",
-            "match_clock_enable || stage_valid || drop_staged_images || 1'b0;")
+    # staged_packing stuck at 0 in the match gate's enable
+    replace("rtl/pixel_pipeline.sv",
+            "match_clock_enable || stage_valid || drop_staged_images || staged_packing || !rst_n;",
+            "match_clock_enable || stage_valid || drop_staged_images || 1'b0 || !rst_n;")
 
 
 def mutant_20():
@@ -70,7 +71,7 @@ def mutant_20():
             "assign core_active = 1'b1")
 
 
-def mutant_22():
+def mutant_24():
     # the register u_core.u_pipeline.u_scheduler.match_clock_enable stuck at 1
     path = "rtl/frame_scheduler.sv"
     replace(path, "            match_clock_enable <= 1'b0;", "            match_clock_enable_q <= 1'b0;")
@@ -79,14 +80,13 @@ def mutant_22():
             "    logic match_clock;\n    logic match_clock_enable_q;\n    assign match_clock_enable = 1'b1;\n")
 
 
-def mutant_30():
-    # shift_on inverted in the row output's busy
-    replace("rtl/row_output.sv", "assign busy = burst_on || shift_on || tail_on;",
-            "assign busy = burst_on || !shift_on || tail_on;")
+def mutant_107():
+    # odd_phase inverted in the close-up's move condition
+    replace("rtl/window_table.sv", "&& (slot % 2 == 1) == odd_phase", "&& (slot % 2 == 1) == !odd_phase")
 
 
 MUTANTS = {"0": mutant_0, "6": mutant_6, "14": mutant_14, "15": mutant_15, "20": mutant_20,
-           "22": mutant_22, "30": mutant_30}
+           "24": mutant_24, "107": mutant_107}
 
 if __name__ == "__main__":
     if len(sys.argv) != 2 or sys.argv[1] not in MUTANTS:

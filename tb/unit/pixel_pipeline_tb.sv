@@ -980,6 +980,22 @@ module pixel_pipeline_tb #(
             end
         end
         check(row2_even[w_frame[first] + 1] == 3'd7, "keep window did not mask the kept fill");
+
+        // A drop while the frame waits for its period and nothing is offered:
+        // the match gate stays open until the set has closed up
+        cfg_frame_period = 24'd40000;
+        ids = {new_fill(5, 5, 5, 5, 1), new_image(5, 5, 6, 6, 0), new_fill(5, 5, 7, 7, 2)};
+        foreach (ids[k]) offer(ids[k]);
+        cycles(100);
+        check(!match_enable, "match clock open while the staged set waits for the period");
+        drop_staged_images = 1'b1;
+        cycles(1);
+        drop_staged_images = 1'b0;
+        cycles(CLOSE_LIMIT + 2);
+        check(stage_ready && staged_ids.size() == 2, "the staged set did not close up without an offer");
+        wait_frames_idle(100000);
+        check(w_frame[ids[0]] > 0 && w_frame[ids[0]] == w_frame[ids[2]] && w_frame[ids[1]] < 0,
+              "windows kept by a drop without an offer not in one frame");
         cfg_frame_period = 24'd0;
 
         // Held targets: a band change and a load each run one recheck frame
