@@ -7,7 +7,7 @@ or stuck, or a lost reset, and runs the benches on each. This page lists every
 mutant of that draw that the pin-level bench does not catch, the test that
 answers it, and, where no test at the pins can, the reason.
 
-Three benches count:
+Four benches count:
 
 - The pin-level bench (``tb/tcon_tb.sv`` as design.json names it), written
   from the interface specification. It drives and reads only the chip's pins.
@@ -26,23 +26,22 @@ Three benches count:
   resets while the chip idles, a host reset released 85,000 cycles after the
   core's, first bytes after ``host_ready`` rises, packets around the core
   gate's close with their wake latency, BIST from idle, and a host reset
-  held for 30,000 cycles while the chip idles (DR-29). It runs as an extra
-  bench on seven tests; the mutant figures below come from six, since the
-  seventh was added after them.
+  held for 30,000 cycles while the chip idles (DR-29), on seven tests.
+- The window bench (``tb/window_tb.sv``), at the pins: staged windows across
+  a host flush, the room that the flush gives back and a keep window sent
+  after it that masks a kept fill, on two tests.
 
-The two extra benches count for coverage and mutants, not at a release.
+The three extra benches count for coverage and mutants, not at a release.
 
 Results
 -------
 
-The draw of release 1.1 (RTL frozen at 1f2458a) differs from release 1.0's,
-since the idle gates brought new code. By the pin-level bench alone, 24 of 30
-mutants over all modules and 17 of 20 in the control logic are caught; with
-the two extra benches, 30 of 30 and 19 of 20 (CI at e93c251). The bars are
+The window table's close-up after a flush (87940e5) brought new code, so the
+draw differs from release 1.1's first draw. By the pin-level bench alone, 23
+of 30 mutants over all modules and 16 of 20 in the control logic are caught;
+with the three extra benches, 29 of 30 and 18 of 20 (run 025). The bars are
 26 of 30 and 14 of 20 at least, so at a release the pin-level bench misses
-the first bar by two. Every one of the six survivors changes only when a
-clock gate opens or how long an idle gate drains, which no pin can show, and
-the locked bench cannot change within release 1.1.
+the first bar by three. The locked bench cannot change within release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +54,9 @@ the locked bench cannot change within release 1.1.
        ``u_pipeline.u_match_gate``)
      - survives
      - probe bench, bist run: the match gate runs in test mode
-     - Argued equivalent, as in release 1.0: the gate only runs more often,
-       and every register on the match clock that steers an output loads
-       only under its own enable or valid flag. Power only.
+     - Argued equivalent: the gate only runs more often, and every register
+       on the match clock that steers an output loads only under its own
+       enable or valid flag. Power only.
    * - 14: bit 0 of the host idle gate's drain count stuck at 0 in its
        decrement (``idle_control.sv``, ``u_host_idle``)
      - survives
@@ -66,14 +65,16 @@ the locked bench cannot change within release 1.1.
      - Argued equivalent: the count then never reaches 0, so the host gate
        never closes, and a gate that stays open clocks registers that hold
        their values. Power only.
-   * - 15: the reset term ``!rst_n`` of the match gate's enable stuck at 0
-       (``pixel_pipeline.sv``)
+   * - 15: the close-up term ``staged_packing`` of the match gate's enable
+       stuck at 0 (``pixel_pipeline.sv``)
      - survives
-     - probe bench, host_reset run: the match gate is closed during the core
-       reset
-     - Argued equivalent, as in release 1.0: the registers that steer outputs
-       on the match clock have asynchronous resets, and those without are
-       read only once a valid flag with a reset marks them written.
+     - survives
+     - Within the interface: a window offered after a flush opens the match
+       gate itself, so the close-up runs from the offer instead of from the
+       flush, and the window still waits at most 80 cycles. The unit bench
+       of ``pixel_pipeline``, which the sign-off does not run, catches it
+       with a flush while the frame waits for its period and nothing is
+       offered.
    * - 20: the core idle gate's rest terms stuck at 1 in ``core_active``
        (``tcon_core.sv``)
      - survives
@@ -81,38 +82,50 @@ the locked bench cannot change within release 1.1.
        stretch
      - Argued equivalent: the core gate never closes, which is release 1.0's
        clocking. Power only.
-   * - 22: the scheduler's ``match_clock_enable`` stuck at 1
+   * - 21: bit 5 of a moved window's ``row0`` stuck at 1 in the close-up
+       (``window_table.sv``, slot 19)
+     - survives
+     - window bench, flush_refill run: kept fills land on the wrong row
+     - A real fault. In the pin-level bench's host reset the dropped image
+       window lies above the kept fill, so no window moves.
+   * - 24: the scheduler's ``match_clock_enable`` stuck at 1
        (``frame_scheduler.sv``)
      - survives
      - probe bench, bist run: the match gate runs in test mode
      - Argued equivalent, as for mutant 0.
-   * - 30: ``shift_on`` inverted in the row output's rest term
-       (``row_output.sv``)
+   * - 25: bit 3 of a moved window's ``row0`` stuck at 0 in the close-up
+       (``window_table.sv``)
      - survives
-     - probe bench, idle run: the core idle gate runs through the idle
-       stretch
-     - Argued equivalent: the row output then reports work in every cycle
-       outside a burst, so the core gate stays open. Power only.
-   * - 92: ``issue`` stuck at 1 in the BIST bank issue ``issue && step !=
+     - window bench, flush_refill run: kept fills land on the wrong row
+     - A real fault, missed for the reason given for mutant 21.
+   * - 91: ``issue`` stuck at 1 in the BIST bank issue ``issue && step !=
        STEP_TABLES`` (``mbist.sv``)
      - survives
      - probe bench, bist run: banks 0, 2, 4 and 6 take BIST enables before
        the BIST run starts
-     - No test at the pins found, as in release 1.0: accesses before the run
-       are overwritten by March C-'s first element.
-   * - 100: the host-up synchronizer's output ``q`` in the parser without
+     - No test at the pins found: accesses before the run are overwritten by
+       March C-'s first element.
+   * - 99: the host-up synchronizer's output ``q`` in the parser without
        reset (``sync_2ff.sv``, ``u_parser.u_host_up_sync``)
      - survives
      - survives
-     - Argued equivalent, as in release 1.0: its reset is the ring clear,
-       which holds the parser in reset at the same time.
-   * - 104: the term ``!core_up_host`` stuck at 0 in the host link's rest
+     - Argued equivalent: its reset is the ring clear, which holds the parser
+       in reset at the same time.
+   * - 103: the term ``!core_up_host`` stuck at 0 in the host link's rest
        term (``host_link.sv``)
      - survives
      - idle gates' bench, core_reset_idle run: ``host_ready`` does not fall
        within three host cycles of a core reset while the link idles
      - A real fault that the pin-level bench misses because its core resets
        come while the link carries traffic, so the host gate is open anyway.
+   * - 107: ``odd_phase`` inverted in the close-up's move condition
+       (``window_table.sv``)
+     - survives
+     - survives
+     - Argued equivalent within the interface: the close-up starts on the
+       odd slots instead of the even and ends with the same windows in the
+       same order, within the same 80 cycles. The unit bench of
+       ``pixel_pipeline`` does not catch it either.
 
 The arguments above are made from the RTL's code; none of them is a formal
 proof. The sign-off's own analysis did not prove any of these mutants
@@ -122,48 +135,32 @@ Equivalence attempts
 --------------------
 
 ``make mutant-equiv MUTANT=N`` (``tools/mutant_equiv.sh``) writes mutant N
-into a copy of the RTL (``tb/mutants/apply_mutant.py``), synthesizes it and
-compares it with the unchanged RTL from reset, registers free, SRAMs and pads
-compared at their pins. Run 023 records what it gave on the release 1.1 RTL:
-
-- The unmutated RTL (``MUTANT=none``) passes in under a minute.
-- Mutants 0, 14, 15, 20, 22 and 30 each ended with no answer after the
-  30-minute budget; mutant 20 also ended with no answer after 50 minutes
-  with registers that no reset sets taken as chosen after reset.
-- Mutant 6, which the pin-level bench catches, also ended with no answer
-  after 20 minutes rather than with a difference.
-
-So the comparison neither proves the six survivors equal to the chip nor
-tells them apart from a real fault, and the argued equivalences above stay
-arguments. The script fails on every run that is not a proof.
+of the draw above into a copy of the RTL (``tb/mutants/apply_mutant.py``,
+mutants 0, 6, 14, 15, 20, 24 and 107), synthesizes it and compares it with
+the unchanged RTL from reset, registers free, SRAMs and pads compared at
+their pins. It has not been run on the mended RTL. Run 023 records what it
+gave on the RTL before the mend, where mutants 0, 14 and 20 were the same
+edits and mutant 24 was numbered 22: the unmutated RTL passed in under a
+minute, and every survivor, as well as mutant 6, which the pin-level bench
+catches, ended with no answer after the 30-minute budget. So the comparison
+neither proves the survivors equal to the chip nor tells them apart from a
+real fault, and the argued equivalences above stay arguments. The script
+fails on every run that is not a proof.
 
 The sign-off's proof with a longer limit
 ----------------------------------------
 
 The sign-off replaces a mutant that its own proof shows to change no output
 (from a start of zeros, with latches and instances cut out), and takes one
-still undecided after its limit as a survivor. Run 024 asked whether a
-longer limit would decide the power-only survivors:
+still undecided after its limit as a survivor. Run 024 asked, on the draw
+before the mend, whether a longer limit would decide the power-only
+survivors. The ``patience`` setting, which the sign-off's help says
+multiplies every tool's time-out, did not reach the proof's CPU limit of 20
+seconds. The proof commands repeated outside the sign-off with a limit of 30
+minutes found the match gate's enable stuck at 1 (now mutant 0) and the
+scheduler's ``match_clock_enable`` stuck at 1 (now 24) not equivalent in
+the sign-off's model in its first frame, untraced to a pin, and left the
+other three undecided. A longer limit would not have moved the release bar.
 
-- A mutants-only sign-off run from a scratch copy of the configuration with
-  ``patience = 20`` and without the extra benches (the pin-level bench
-  alone, as at a release) gave the same result as the release runs, 24 of
-  30. Each mutant's proof command (``mutants/proofs/proofN.log.cmd``) still
-  ran under a CPU limit of 20 seconds: the patience setting, which the
-  sign-off's help says multiplies every tool's time-out, did not reach it.
-- The proof command of mutants 0, 14, 20, 22 and 30, repeated outside the sign-off on the
-  sign-off's own model of each with the CPU limit raised to 30 minutes:
-  mutants 0 and 22 are not equivalent in that model, with a difference in
-  its first frame (the sign-off's log of the release run shows the same for
-  mutant 15); mutants 14, 20 and 30 ended undecided after 7 to 8 minutes,
-  when the prover's own per-frame limit ran out.
-
-The model's inputs carry no names that lead back to the chip's pins, and the
-first-frame differences of mutants 0, 15 and 22 were not traced to a port,
-so they neither confirm nor refute the arguments above. A longer limit
-would not have moved the release bar: at most mutants 14, 20 and 30 could
-have been replaced, and none was decided. The patience setting's reach is
-recorded here, not as a pending row, since it changes no verdict.
-
-Mutant 24, ``u_mbist.table_data`` without a reset, is set aside by the
+Mutant 27, ``u_mbist.table_data`` without a reset, is set aside by the
 sign-off's rule for reads that no output uses.

@@ -21,6 +21,12 @@ with the same latency whether the chip idles or runs. The specification's
 Idle gates section gives the rules, and the review table the findings DR-21
 to DR-30.
 
+Release 1.1 also mends the staged window set after a host reset alone. The
+fill windows that stay staged close up, so new windows fill the set up to 40
+for the next frame, and a keep window sent after the reset masks a kept fill
+in the same frame. Before, the dropped image windows' slots stayed counted
+until the next frame.
+
 Two board rules come with the gates: release ``host_rst_n`` before the label
 idles, since a held host reset keeps the core clocked, and change
 ``test_mode`` only while ``core_clk`` is stopped or ``core_rst_n`` is low.
@@ -28,11 +34,12 @@ idles, since a held host reset keeps the core clocked, and change
 Figures
 -------
 
-From run 023, ``make signoff`` as one call from a clean clone of commit
-4f47a79 (the layout scripts of 0973e1c, with a buffer near the ``test_mode``
-pad and an antenna diode at bank 4), which gave SIGNOFF PASS (29 checks, DRC,
+From run 025, ``make signoff`` as one call from a clean clone of commit
+65952af (the window table's close-up, a buffer near the ``test_mode`` pad
+and an antenna diode at bank 4), which gave SIGNOFF PASS (29 checks, DRC,
 LVS and lock included) with the own checks passing on the same build. Run
-019 (commit 5572050) was the first sign-off of the 1.1 chip, before the pad
+023 (commit 4f47a79) signed off the chip before the close-up, and run 019
+(commit 5572050) was the first sign-off of the 1.1 chip, before the pad
 buffer and the diode.
 
 .. list-table::
@@ -42,34 +49,39 @@ buffer and the diode.
      - Release 1.0 (run 015)
      - 1.1 (run 019)
      - 1.1 (run 023)
+     - 1.1 (run 025)
    * - idle run, standard-cell power (typical corner)
      - 4.54 mW
      - 0.719 mW
      - 0.721 mW
+     - 0.731 mW
    * - idle share of the workload
      - 13.6%
+     - 2.1%
      - 2.1%
      - 2.1%
    * - core_clk insertion delay
      - 3.044 ns
      - 2.767 ns
      - 2.978 ns
+     - 3.188 ns
    * - setup and hold, worst (sign-off)
      - +0.909 / +0.072 ns
      - +0.577 / +0.077 ns
      - +0.559 / +0.076 ns
+     - +0.582 / +0.052 ns
    * - static IR at 1.25 times the virus power
      - 2.704 / 2.634 mV
      - 2.804 / 2.711 mV
      - 2.865 / 2.702 mV
+     - 2.825 / 2.651 mV
 
 Not yet done
 ------------
 
-Release 1.1 is not declared. ``signoff run --release`` gives SIGNOFF FAIL
+Release 1.1 is not declared. ``signoff run --release`` gave SIGNOFF FAIL
 on mutants alone on the builds of runs 019 and 022, and again on run 023's
-build (run 024, where DRC, LVS and the record pass): the pin-level bench
-catches 24 of 30 against the release
-bar of 26, and the six survivors change only clock-gate enables and an idle
-gate's drain, which no pin shows. The locked bench cannot change within
-this release.
+build (run 024, where DRC, LVS and the record pass). On the draw of the
+mended RTL the pin-level bench catches 23 of 30 against the release bar of
+26 (run 025), so the release run was not repeated. The survivors are listed
+in :doc:`mutants`. The locked bench cannot change within this release.

@@ -6,8 +6,9 @@ slow corner for setup and the fast corner for hold, in the flow's own view
 unless the record says sign-off.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``--record`` (``make signoff``), and it holds the figures of run 023, the
-sign-off of release 1.1's layout of 0973e1c.
+``--record`` (``make signoff``), and it holds the figures of run 025, the
+sign-off of release 1.1's chip with the window table's close-up after a
+flush (commit 65952af).
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +238,15 @@ sign-off of release 1.1's layout of 0973e1c.
      - n/a (run 023's build)
      - sign-off DRC and LVS pass
      - 801,589 um2 (sign-off)
+   * - :doc:`025_window_close_up_signoff`
+     - 65952af
+     - make signoff from a clean clone, alone: SIGNOFF PASS and the own checks, after the window table's close-up
+     - +0.582 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 1 track on 1 gcell edge
+     - 0 router markers; sign-off DRC and LVS pass
+     - 829,016 um2 (sign-off)
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013

@@ -11,20 +11,23 @@ clocked at 85 MHz.
 ![Routed chip: eight state banks in two paired columns, the waveform tables
 and lanes in the center column, the target ring above the south pads](doc/layout.png)
 
-The routed, sealed and filled 1.1 chip of run 019 (commit 5572050), 3,880 um
-square; the idle gates sit at the west edge above the west bank column. The
-layout of 0973e1c (runs 022 and 023) differs from it only in placement and
-routing, with the `test_mode` pad buffer and the bank 4 diode.
+The routed, sealed and filled 1.1 chip of run 025 (commit 65952af), 3,880 um
+square, with the window table's close-up after a host flush, the `test_mode`
+pad buffer and the bank 4 diode.
 
-**Status: release 1.1's chip is signed off whole: `make signoff` as one call
-from a clean clone of commit 4f47a79 gives SIGNOFF PASS, and the own checks
-pass on the same build (run 023).** Its layout scripts are those of 0973e1c:
-a buffer near the `test_mode` pad, which clears the router's noise warning on
-that net (run 020), and an antenna diode at bank 4's BIST address pin (run
-021). The idle run draws 0.721 mW against the release's 1.0 mW.
-`signoff run --release` on the same build (run 024) gives SIGNOFF FAIL on
-mutants alone, as in runs 019 and 022 (24 of 30 at the pins, bar 26): every
-other check passes, DRC, LVS and the record among them. Release 1.1 is not
+**Status: release 1.1's chip with the window table's close-up after a host
+flush is signed off whole: `make signoff` as one call from a clean clone of
+commit 65952af gives SIGNOFF PASS, and the own checks pass on the same build
+(run 025).** The close-up (87940e5) lets new windows fill the staged set up
+to 40 again after a host reset drops staged image windows; before it, the
+dropped slots stayed counted until the next frame. Its test is the window
+bench (`tb/window_tb.sv`), which fails on the RTL before the mend. The layout
+is a new run of the same flow scripts, with the buffer near the `test_mode`
+pad (run 020) and the antenna diode at bank 4's BIST address pin (run 021).
+The idle run draws 0.731 mW against the release's 1.0 mW. `signoff run
+--release` failed on mutants alone on the builds before the mend (runs 019,
+022 and 024, 24 of 30 at the pins, bar 26) and was not repeated on run
+025's build, where the pin-level bench catches 23 of 30. Release 1.1 is not
 declared. The open items are in `tb/pending` and under "Open" below.
 Release 1.0 (commit 34a7c35) stays signed off and buildable.
 
@@ -40,38 +43,38 @@ throughput are unchanged; the specification's Idle gates section
 (`doc/specification.rst`) gives the always-on set, the opening rule, the
 drain time and the paths between always-on and gated registers.
 
-Figures of release 1.1 come from run 023, `make signoff` from a clean clone
-of commit 4f47a79 (the layout scripts of 0973e1c, RTL frozen at 1f2458a), and
-from run 019, the first 1.1 sign-off (commit 5572050, without the pad buffer
-and the diode); release 1.0's from run 015.
+Figures of release 1.1 come from run 025, `make signoff` from a clean clone
+of commit 65952af (RTL of 87940e5, with the window table's close-up), and
+from run 023, the sign-off of 4f47a79 before the close-up (RTL frozen at
+1f2458a); release 1.0's from run 015.
 
-| Target | Limit | Release 1.0 (run 015) | 1.1, 5572050 (run 019) | 1.1, 4f47a79 (run 023) |
+| Target | Limit | Release 1.0 (run 015) | 1.1, 4f47a79 (run 023) | 1.1 with the close-up, 65952af (run 025) |
 |---|---|---|---|---|
-| Idle run, standard-cell power (typical corner, own power script) | at most 1.0 mW (release 1.1) | 4.54 mW | 0.719 mW | 0.721 mW |
+| Idle run, standard-cell power (typical corner, own power script) | at most 1.0 mW (release 1.1) | 4.54 mW | 0.721 mW | 0.731 mW |
 | Idle share of the workload's standard-cell power | at most 15% | 13.6% | 2.1% | 2.1% |
-| core_clk insertion delay from the pad (own check) | at most 3.5 ns | 3.044 ns | 2.767 ns | 2.978 ns |
+| core_clk insertion delay from the pad (own check) | at most 3.5 ns | 3.044 ns | 2.978 ns | 3.188 ns |
 | Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 15,250 | 15,250 |
-| Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087 | 46,087, also on both netlists | 46,087 |
-| Setup and hold, func, shift and bist, every corner | closed | +0.909 / +0.072 ns | +0.577 / +0.077 ns, 54 of 54 items | +0.559 / +0.076 ns, 54 of 54 items |
-| Static IR at 1.25 times the virus power | at most 24 mV per rail | 2.704 / 2.634 mV | 2.804 / 2.711 mV | 2.865 / 2.702 mV |
-| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 2.046 / 1.871 mV | 2.135 / 1.964 mV | 2.122 / 1.927 mV |
-| Power virus the highest-power run (core supply) | highest | 51.16 mW, next images 47.53 | 51.79 mW, next images 48.08 | 52.07 mW, next images 48.34 |
-| Scan shift through every chain | every bit | 8,412 of 8,412 | 8,416 of 8,416 | 8,416 of 8,416 |
+| Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087 | 46,087 | 46,087 |
+| Setup and hold, func, shift and bist, every corner | closed | +0.909 / +0.072 ns | +0.559 / +0.076 ns, 54 of 54 items | +0.582 / +0.052 ns, 54 of 54 items |
+| Static IR at 1.25 times the virus power | at most 24 mV per rail | 2.704 / 2.634 mV | 2.865 / 2.702 mV | 2.825 / 2.651 mV |
+| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 2.046 / 1.871 mV | 2.122 / 1.927 mV | 2.151 / 1.845 mV |
+| Power virus the highest-power run (core supply) | highest | 51.16 mW, next images 47.53 | 52.07 mW, next images 48.34 | 52.17 mW, next images 48.37 |
+| Scan shift through every chain | every bit | 8,412 of 8,412 | 8,416 of 8,416 | 8,420 of 8,420 |
 | Control outputs after reset from all-X | none unknown | 0 of 288,000 | 0 of 288,000 | 0 of 288,000 |
-| Utilization of the core | 52% planned | 51.9% | 52.4% | 51.9% |
+| Utilization of the core | 52% planned | 51.9% | 51.9% | 52.2% |
 | Die | 3,855 to 3,900 um square | 3,880 um | 3,880 um | 3,880 um |
-| Mutants, all and control (bars 26 of 30, 14 of 20) | pin-level bench at a release | 26 of 30, 18 of 20 | 24 of 30, 17 of 20 (missed) | 24 of 30, 17 of 20 (missed) |
-| Mutants with the extra benches | | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% | 99.6%, 99.1% |
-| DRC and LVS of the GDS | clean | pass | pass, 226,550 instances and 40,460 nets | pass, sign-off DRC and LVS (26 of 26) |
-| Whole sign-off | SIGNOFF PASS | PASS | PASS | PASS, one `make signoff` call |
-| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins) | FAIL on mutants alone (24 of 30 at the pins), run 024 |
+| Mutants, all and control (bars 26 of 30, 14 of 20) | pin-level bench at a release | 26 of 30, 18 of 20 | 24 of 30, 17 of 20 (missed) | 23 of 30, 16 of 20 (missed) |
+| Mutants with the extra benches | | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20 |
+| Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% | 99.6%, 98.8% |
+| DRC and LVS of the GDS | clean | pass | pass, sign-off DRC and LVS (26 of 26) | pass, sign-off DRC and LVS (26 of 26) |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS, one `make signoff` call | PASS, one `make signoff` call |
+| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins), run 024 | not run (23 of 30 at the pins) |
 
 How to rebuild either release:
 
     git checkout 34a7c35 && make signoff      # release 1.0
-    git checkout 5572050 && make signoff      # the first 1.1 chip signed off whole (run 019)
-    git checkout 4f47a79 && make signoff      # release 1.1's chip as signed off in run 023
+    git checkout 4f47a79 && make signoff      # release 1.1's chip before the close-up (run 023)
+    git checkout 65952af && make signoff      # release 1.1's chip with the close-up (run 025)
 
 ## Release 1.0
 
@@ -106,9 +109,11 @@ pinned.
 
 ## RTL freeze and outline
 
-Release 1.1's RTL is frozen at commit **1f2458a**: the idle gates of the
+Release 1.1's RTL was frozen at commit 1f2458a: the idle gates of the
 specification, with the change that the second review asked for (the gates
-open for BIST work, not for `test_mode`). The outline and pads are those of
+open for BIST work, not for `test_mode`). It has changed once since, at
+**87940e5**, for the window table's close-up after a host flush; the reason
+is the window bench's failing test. The outline and pads are those of
 release 1.0. What follows is the freeze of release 1.0.
 
 The RTL was frozen again at commit 6007640, once four findings on the
@@ -178,10 +183,12 @@ checks on the RTL; synthesis, floorplan and placement with the floorplan and
 scan checks and a check that each of them fails on a bad input; the
 placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
-the early sign-off of the placed DEF, and the idle gates' bench runs inside
-it as an extra bench. It passed in 13 minutes at commit fdc1e77, from a clean
-clone with an empty HOME and nothing else running (15 minutes at 5b3527d
-with a release run busy beside it).
+the early sign-off of the placed DEF. The probe bench, the idle gates' bench
+and the window bench run inside the coverage and mutants checks as extra
+benches. It passed in 8 minutes at commit f0f75fe, from a clean
+clone with an empty HOME, with the sign-off's DRC of run 025 running beside
+it; the commits after f0f75fe change documents, run records, the recorded
+figures and the pending list only.
 
 Other targets:
 
@@ -210,7 +217,7 @@ versions and the step that each runs.
 | `doc/` | specification, interface, integration and hand-off notes, design review table |
 | `rtl/` | the chip's RTL, one module per file |
 | `model/` | reference model |
-| `tb/` | the self-checking chip testbench and its runs, and the probe bench's probes (`tb/chip_probes.sv`) |
+| `tb/` | the self-checking chip testbench and its runs, the probe bench's probes (`tb/chip_probes.sv`), the idle gates' and window benches, unit benches, the mutants' source edits and the pending list |
 | `constraints/` | SDC for the modes func, shift and bist |
 | `flow/` | flow settings and layout scripts |
 | `signoff/` | sign-off configuration and the specification's limits |
@@ -247,9 +254,9 @@ Release 1.1:
   clean clone of 4f47a79, with no other sign-off beside it, gives SIGNOFF
   PASS (29 checks, DRC, LVS and lock included) and the own checks pass on
   the same build (run 023).
-- Hand-off views built on run 022's build, whose routed DEF and GDS equal
-  run 023's; the hand-off notes (`doc/handoff.rst`) describe that layout:
-  pads, scan chains, hop timing, scan shift, power and IR.
+- Hand-off views built on a build of 65952af whose routed DEF equals run
+  025's byte for byte; the hand-off notes (`doc/handoff.rst`) describe that
+  layout: pads, scan chains, hop timing, scan shift, power and IR.
 - The rise of core_clk insertion from 2.767 ns (run 019) to 2.978 ns is read
   from the tree (`make clock-gate-arrivals`, run 023): every gate group ends
   0.04 to 0.21 ns later, because the tree builder made a tree one level
@@ -258,6 +265,24 @@ Release 1.1:
 - DR-29 has a test: the idle gates' bench holds the host reset for 30,000
   cycles while the chip idles and checks that the core gate runs through
   it, that `host_ready` comes back and that both gates close again.
+- A host reset that drops staged image windows no longer leaves their slots
+  counted until the next frame: the fill windows that stay close up
+  (87940e5), so new windows fill the staged set up to 40 for the next frame,
+  and a keep window sent after the reset masks a kept fill in that frame.
+  The window bench (`tb/window_tb.sv`) tests both at the pins and fails on
+  the RTL before the mend. The unit bench of `pixel_pipeline`, whose free
+  clock is now connected, tests the close-up, its 80-cycle bound and its
+  clock. The chip was laid out anew with the same flow scripts, no ECO, and
+  signed off whole (run 025); insertion rose to 3.188 ns, under the 3.5 ns
+  limit, with the whole tree later on the new placement.
+- The interface specification, hand-off notes and integration notes state
+  the behaviour at the pins exactly where it was loose or wrong: the ring
+  room behind `host_ready`, `host_clk`'s rate and stopping, ignored header
+  bits, how many windows take part and wait, band writes of the same band,
+  when the tables turn invalid, the queue's remaining tail, the first frame
+  after a reset and the frames made due by the last 14 pairs, and the
+  enables' last cycle. The BIST procedures stop both clocks around each
+  change of `test_mode`, as the interface asks.
 
 Release 1.0:
 
@@ -311,23 +336,25 @@ Release 1.0:
 
 Release 1.1:
 
-- At a release only the pin-level bench counts for mutants, and it catches
-  24 of 30 (bar 26). The six survivors change only the enables of clock gates
-  and the idle gates' drain, which no pin can show; the probe bench and the
-  idle gates' bench catch all six. The locked bench cannot change in this
-  job, so `signoff run --release` fails on mutants alone (runs 019, 022
-  and 024). An equivalence attempt for each survivor (`make mutant-equiv`,
-  run 023) gave no answer within 30 to 50 minutes, and none either for a
-  mutant that the bench catches, so it decides nothing. The sign-off's own
-  proof, repeated with its limit raised from 20 seconds to 30 minutes
-  (run 024), finds mutants 0 and 22 not equivalent in its model's first
-  frame, as it does mutant 15, and leaves 14, 20 and 30 undecided; the
-  first-frame differences were not traced to a pin, so the power-only
-  arguments for 0, 15 and 22 in `doc/mutants.rst` stand against them
-  unconfirmed. `patience = 20` did not raise that 20-second limit, though
-  the sign-off's help says it multiplies every tool's time-out; a longer
-  limit would not have reached the bar, so this is written down and not
-  listed as a pending row.
+- At a release only the pin-level bench counts for mutants. On the draw of
+  the mended RTL it catches 23 of 30 (bar 26) and 16 of 20 in the control
+  logic (run 025). Four survivors change only clock-gate enables and a drain
+  count, argued power-only, and the probe bench catches them; two are stuck
+  bits of the close-up, which the window bench catches; the close-up's term
+  in the match gate's enable survives every bench of the sign-off and is
+  argued to stay within the interface's 80-cycle wait (the unit bench
+  catches it). The locked bench cannot change in this job, so `signoff run
+  --release` would fail on mutants alone, as it did on the builds before
+  the mend (runs 019, 022 and 024); it was not repeated on run 025's build.
+  On the draw before the mend an equivalence attempt for each survivor
+  (`make mutant-equiv`, run 023) and the sign-off's own proof with a
+  30-minute limit (run 024) decided none; neither has been run on this
+  draw. `doc/mutants.rst` gives each survivor and its argument.
+- The close-up's phase inverted (control mutant 107) survives every bench;
+  it ends with the same windows in the same order within the same bound.
+- The repair's noise estimate flags the `core_rst_n` pad's net after global
+  routing in run 025 (0.63 of the supply) and no net after detailed
+  routing; it was read, not changed.
 - A held host reset keeps the core gate open (DR-29): the interface tells the
   board to release it before the label idles, and the idle gates' bench now
   tests that behaviour; the power cost stays.
