@@ -77,7 +77,8 @@ Open items
 - Six mutants survive the pin-level bench. Five of them are caught by the
   probe bench, which reaches inside the chip and does not count at a
   release. The reasons why none shows at the pins are argued from the code
-  and are not proofs (:doc:`mutants`).
+  and are not proofs (the mutants page as of commit e2c3102; the page now
+  covers the current draw).
 - The bench's 12 runs take 45 to 59 s together in the sign-off's build, over
   the 40 s that the sign-off asks for.
 - 6 of the 26,895 compare points of the routed netlist against the RTL rest

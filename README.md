@@ -365,8 +365,9 @@ Release 1.0 items that stay open:
   Three are in the match stages' clock-gate enable; the others are the ring
   clear's reset term, the BIST bank issue in the tables step and a
   synchronizer without reset. The probe bench catches all but the
-  synchronizer. `doc/mutants.rst` argues from the code, without a proof, why
-  none shows at the pins.
+  synchronizer. `doc/mutants.rst` as of commit e2c3102 argues from the code,
+  without a proof, why none shows at the pins; the page now covers the
+  current draw.
 - The `images` run draws more standard-cell power than the virus (36.1
   against 33.7 mW, run 015). The virus leads through its macros, and IR is
   analysed on the virus and BIST runs only.
