@@ -81,7 +81,7 @@ Not yet done
 
 Release 1.1 is not declared. ``signoff run --release`` gave SIGNOFF FAIL
 on mutants alone on the builds of runs 019 and 022, and again on run 023's
-build (run 024, where DRC, LVS and the record pass). On the draw of the
-mended RTL the pin-level bench catches 23 of 30 against the release bar of
-26 (run 025), so the release run was not repeated. The survivors are listed
+build (run 024, where DRC, LVS and the record pass). On the build of the
+mended RTL it fails the same way (run 025): the pin-level bench catches 23
+of 30 against the release bar of 26, and every other check passes. The survivors are listed
 in :doc:`mutants`. The locked bench cannot change within this release.

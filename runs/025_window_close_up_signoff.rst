@@ -173,6 +173,23 @@ Notes
   before, and the antenna check passes.
 - Global routing overflows by 1 track on 1 gcell edge, as in run 023; the
   router ends with 0 violations.
-- ``signoff run --release`` was not run on this build. At a release only the
-  pin-level bench counts, and it catches 23 of 30 mutants (bar 26), so it
-  would fail on mutants as in runs 019, 022 and 024.
+
+Release run on the same build
+-----------------------------
+
+``signoff run signoff/onitsha_tcon.toml --release -j 8`` with its own output
+folder, started once ``make signoff`` had ended (01:43 UTC), alone, 76
+minutes. At a release only the pin-level bench counts for mutants:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2330 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  lvs          26 of 26 items passed, 2860 s
+   PASS  drc          3 of 3 items passed, 4527 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL onitsha_tcon (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The survivors are 0, 14, 15, 20, 21, 24 and 25, as the benches-and-mutants
+runs found; ``doc/mutants.rst`` gives each. Release 1.1 is not declared.

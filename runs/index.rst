@@ -240,7 +240,7 @@ flush (commit 65952af).
      - 801,589 um2 (sign-off)
    * - :doc:`025_window_close_up_signoff`
      - 65952af
-     - make signoff from a clean clone, alone: SIGNOFF PASS and the own checks, after the window table's close-up
+     - make signoff from a clean clone, alone: SIGNOFF PASS and the own checks, after the window table's close-up; release run after it: SIGNOFF FAIL on mutants alone
      - +0.582 (sign-off)
      - 0
      - +0.052 (sign-off)

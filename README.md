@@ -25,10 +25,10 @@ bench (`tb/window_tb.sv`), which fails on the RTL before the mend. The layout
 is a new run of the same flow scripts, with the buffer near the `test_mode`
 pad (run 020) and the antenna diode at bank 4's BIST address pin (run 021).
 The idle run draws 0.731 mW against the release's 1.0 mW. `signoff run
---release` failed on mutants alone on the builds before the mend (runs 019,
-022 and 024, 24 of 30 at the pins, bar 26) and was not repeated on run
-025's build, where the pin-level bench catches 23 of 30. Release 1.1 is not
-declared. The open items are in `tb/pending` and under "Open" below.
+--release` on the same build gives SIGNOFF FAIL on mutants alone (23 of 30
+at the pins, bar 26), as on the builds before the mend (runs 019, 022 and
+024): every other check passes, DRC, LVS and the record among them. Release
+1.1 is not declared. The open items are in `tb/pending` and under "Open" below.
 Release 1.0 (commit 34a7c35) stays signed off and buildable.
 
 ## Release 1.1: idle power
@@ -68,7 +68,7 @@ from run 023, the sign-off of 4f47a79 before the close-up (RTL frozen at
 | Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% | 99.6%, 98.8% |
 | DRC and LVS of the GDS | clean | pass | pass, sign-off DRC and LVS (26 of 26) | pass, sign-off DRC and LVS (26 of 26) |
 | Whole sign-off | SIGNOFF PASS | PASS | PASS, one `make signoff` call | PASS, one `make signoff` call |
-| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins), run 024 | not run (23 of 30 at the pins) |
+| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins), run 024 | FAIL on mutants alone (23 of 30 at the pins), run 025 |
 
 How to rebuild either release:
 
@@ -344,8 +344,8 @@ Release 1.1:
   in the match gate's enable survives every bench of the sign-off and is
   argued to stay within the interface's 80-cycle wait (the unit bench
   catches it). The locked bench cannot change in this job, so `signoff run
-  --release` would fail on mutants alone, as it did on the builds before
-  the mend (runs 019, 022 and 024); it was not repeated on run 025's build.
+  --release` fails on mutants alone on run 025's build, as it did on the
+  builds before the mend (runs 019, 022 and 024).
   On the draw before the mend an equivalence attempt for each survivor
   (`make mutant-equiv`, run 023) and the sign-off's own proof with a
   30-minute limit (run 024) decided none; neither has been run on this
