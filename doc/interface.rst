@@ -433,10 +433,11 @@ Frames start at the frame period, and the first frame after a reset starts as
 soon as it is due. When no window is staged and only pixels in the last 14
 pairs of a frame (row 121, pairs 111 to 124) make the next one due, the next
 frame starts 15,259 to 15,264 cycles after it, or at the period if that is
-later. It starts 15,264 cycles after it when pair 124 is among them, one cycle
-earlier for each pair that the rightmost of them lies further left, and 15,259
-cycles after it when that is pair 119 or one left of it. When no frame is due,
-the clocks of the pixel pipeline, the banks and the tables stop.
+later. It starts 15,264 cycles after it when only pair 124 is due, and one
+cycle earlier for each pair by which the leftmost due pair lies further left.
+It starts 15,259 cycles after it when that pair is pair 119 or lies further
+left. When no frame is due, the clocks of the pixel pipeline, the banks and the
+tables stop.
 
 Panel output
 ------------

@@ -210,8 +210,9 @@ The stages between the read and the write, counted from the bank's read edge E:
 The frame-due flag (some pixel in transition or with a startable queued target)
 is gathered over the pairs as they leave the drive stage. The scheduler decides
 at the moment the next frame may start: if the flag is already set, or a window
-is staged, the frame starts with no gap. Otherwise it waits until the flag of
-the frame's last pair is known (at least nine cycles later) and decides then.
+is staged, the frame starts with no gap. Otherwise the frame starts in the
+first cycle, at least nine cycles after the last pair, at which the flag is set.
+No frame starts if the flag is still clear once the last pair's flag is known.
 
 Window match
 ~~~~~~~~~~~~
