@@ -283,6 +283,11 @@ Release 1.1:
   after a reset and the frames made due by the last 14 pairs, and the
   enables' last cycle. The BIST procedures stop both clocks around each
   change of `test_mode`, as the interface asks.
+- The frame that follows one made due only by its last 14 pairs starts as
+  the leftmost due pair sets it, nine cycles after the last pair at the
+  earliest (15,259 to 15,264 cycles): the interface and the specification now
+  say so, where they had named the rightmost pair and a decision at the last
+  pair's flag. The RTL is unchanged.
 
 Release 1.0:
 
