@@ -185,10 +185,9 @@ placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
 the early sign-off of the placed DEF. The probe bench, the idle gates' bench
 and the window bench run inside the coverage and mutants checks as extra
-benches. It passed in 8 minutes at commit f0f75fe, from a clean
-clone with an empty HOME, with the sign-off's DRC of run 025 running beside
-it; the commits after f0f75fe change documents, run records, the recorded
-figures and the pending list only.
+benches. It passed in 9 minutes at commit 49842d2, from a clean clone with
+an empty HOME; the commits from f0f75fe to 49842d2 change documents, run
+records, the recorded figures and the pending list only.
 
 Other targets:
 
