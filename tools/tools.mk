@@ -34,6 +34,9 @@ EQUIV := tools/equiv.sh
 # Equivalence of a surviving mutant with the chip, from reset
 MUTANT_EQUIV := tools/mutant_equiv.sh
 
+# One test of the window bench on a copy of the RTL with a fault written in
+FAULT_BENCH := tools/fault_bench.sh
+
 # Netlist simulation for the scan shift check
 SIM_NETLIST := tools/sim_netlist.sh
 
