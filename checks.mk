@@ -140,6 +140,16 @@ MUTANT ?= none
 mutant-equiv:
 	$(MUTANT_EQUIV) $(DESIGN_BUILD_DIR)/mutant_equiv/$(MUTANT) $(MUTANT)
 
+# A window bench test on a copy of the RTL with a one-line fault written in
+# (FAULT = a name or number that tb/mutants/apply_mutant.py takes, or none;
+# TEST = a test of tb/window_tb.sv). It passes when the test catches the
+# fault, or, with none, when the test passes.
+FAULT ?= none
+TEST ?= flush_refill
+.PHONY: fault-bench
+fault-bench:
+	$(FAULT_BENCH) $(DESIGN_BUILD_DIR)/fault_bench/$(FAULT)_$(TEST) $(FAULT) $(TEST)
+
 # Clock arrivals by gate group after the clock tree step (a report, for
 # comparing two trees; CTS_DB names another build's database)
 CTS_DB ?= $(FLOW_RESULTS)/4_cts.odb

@@ -29,7 +29,10 @@ Four benches count:
   held for 30,000 cycles while the chip idles (DR-29), on seven tests.
 - The window bench (``tb/window_tb.sv``), at the pins: staged windows across
   a host flush, the room that the flush gives back and a keep window sent
-  after it that masks a kept fill, on two tests.
+  after it that masks a kept fill, a register write held back behind a
+  window that waits for room in the staged set, and the ring's room after an
+  image window's frame when no frame follows it, on four tests
+  (flush_refill, flush_mask, queued_register, image_room).
 
 The three extra benches count for coverage and mutants, not at a release.
 
@@ -130,6 +133,51 @@ the first bar by three. The locked bench cannot change within release 1.1.
 The arguments above are made from the RTL's code; none of them is a formal
 proof. The sign-off's own analysis did not prove any of these mutants
 equivalent, so it counts them as survivors.
+
+Faults outside the draw
+-----------------------
+
+Two one-line faults outside the sign-off's draw, each seen at the chip's
+pins, are caught by the window bench's queued_register and image_room tests.
+``make fault-bench FAULT=NAME TEST=TEST`` (``tools/fault_bench.sh``) writes
+the fault into a copy of the RTL (``tb/mutants/apply_mutant.py``) and runs
+that test on it. The target passes when the test fails on the copy, and with
+``FAULT=none`` when the test passes on the unchanged RTL; a run without the
+bench's verdict line fails either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test that catches it
+     - What the pins show
+   * - ``register_select``: the register address of the parser loads in
+       every cycle except at a register write's header (the condition of
+       ``register_select``'s load inverted, ``command_parser.sv``)
+     - window bench, queued_register: ``frame F+2 started 70000 cycles after
+       F+1, but the frame_period write behind the waiting fill gives
+       100000``; the bench's tracker also reports the interval
+     - Words that arrive one at a time are read some cycles apart, and the
+       parser's read data still holds the header when the value word comes,
+       so the address loads right. A register write that waits in the ring
+       behind a window held back by the full staged set is read with its
+       header and value in consecutive cycles; the address then comes from
+       the word read before the header (the waiting window's rectangle
+       word), and the write is lost.
+   * - ``image_retire``: the active set's image flag is not cleared when the
+       set retires (``window_table.sv``)
+     - window bench, image_room: ``the ring took 500 of 576 nop words within
+       20000 cycles after the image window's frame``, then ``host_ready did
+       not rise within 100 host cycles after the host reset``
+     - The flag holds the ring's free pointer at the image window's first
+       word until the next frame starts, and each frame's start clears it.
+       When the image window's frame is the last one (every nibble keep, so
+       no pixel starts a transition), the ring never gets its room back:
+       ``host_ready`` stays low once 504 words are counted in use, and a
+       host reset's flush never ends.
+
+On the unchanged RTL both tests pass, and neither test catches the other
+fault. The runs are in run 026.
 
 Equivalence attempts
 --------------------

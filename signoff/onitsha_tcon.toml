@@ -132,11 +132,13 @@ files = ["model/tcon_model_pkg.sv", "tb/tcon_tb_pkg.sv", "tb/host_driver.sv", "t
 timescale = "1ns/1ps"
 plusargs = ["+test=host_reset_idle", "+test=late_host_release", "+test=first_byte", "+test=close_edge", "+test=bist_from_idle", "+test=core_reset_idle", "+test=held_host_reset"]
 
-# Staged windows across a host flush, at the pins (tb/window_tb.sv): the room
-# that a flush gives back to new windows, and a keep window sent after it that
-# masks a fill the flush kept.
+# Staged windows at the pins (tb/window_tb.sv): the room that a host flush
+# gives back to new windows, a keep window sent after the flush that masks a
+# fill the flush kept, a register write held back behind a window that waits
+# for room in the staged set, and the ring's room after an image window's
+# frame when no frame follows it.
 [[extra_bench]]
 top = "window_tb"
 files = ["model/tcon_model_pkg.sv", "tb/tcon_tb_pkg.sv", "tb/host_driver.sv", "tb/panel_monitor.sv", "tb/window_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=flush_refill", "+test=flush_mask"]
+plusargs = ["+test=flush_refill", "+test=flush_mask", "+test=queued_register", "+test=image_room"]

@@ -1,4 +1,6 @@
-// Staged windows across a host flush: the set's room and the newest-window rule
+// Staged windows at the pins: the set's room and the newest-window rule across
+// a host flush, a register write held back behind a window that waits for
+// room in the set, and the ring's room after an image window's frame
 `timescale 1ns / 1ps
 
 module window_tb;
@@ -526,12 +528,150 @@ module window_tb;
     finish_run(start_number + MASK_FRAMES);
   endtask
 
+  // A register write behind a window that waits for room in the staged set
+  // waits with it (interface specification, Packets), and then takes effect
+  // at once. Frame F starts with a keep window; 41 fills of one pair follow,
+  // then a frame_period write. Fills 0 to 39 fill the staged set for frame
+  // F+1, and fill 40 waits in the parser until F+1 takes the set, so the
+  // register packet is already in the ring when the parser reaches it. The
+  // low byte of fill 40's rectangle word (pair 23) is no register address.
+  // The new period is the longer one, so that no frame is due by it before
+  // the write can have taken effect.
+  localparam int QUEUED_FILLS = 41;
+  localparam int QUEUED_PERIOD = 100000;
+
+  task automatic test_queued_register();
+    logic [31:0] w[$];
+    int staged[$];
+    int waiting[$];
+    longint first_cycle;
+    string what;
+
+    variant = 1;
+    power_on();
+    setup();
+    add_fill(w, 7, 100, 124, 60, 70);
+    send_wait(w);
+    take_frame(1);
+    start_number = 1;
+    start_cycle = frame_cycle;
+    note($sformatf("frame F starts at cycle %0d", start_cycle));
+
+    w.delete();
+    for (int index = 0; index < QUEUED_FILLS; index++) begin
+      add_window_fill(w, index, fill_color(index));
+      if (index < WINDOW_COUNT)
+        staged.push_back(index);
+      else
+        waiting.push_back(index);
+    end
+    require_setup(window_pair(QUEUED_FILLS - 1) == 23, "fill 40 covers pair 23");
+    add_register(w, REG_FRAME_PERIOD, QUEUED_PERIOD);
+    send_wait(w);
+    require_setup(frames_started == 1, "the packets sent while frame F runs");
+
+    // F+1 comes a whole period after F, with the 40 fills of the full set
+    what = "frame F+1";
+    take_frame(2);
+    expect_start(1, what);
+    expect_windows(what, "fills of the full staged set", staged, 0);
+    expect_windows(what, "fills that waited for room", waiting, -1);
+    expect_rest_still(what);
+    first_cycle = frame_cycle;
+
+    // F+2 comes the new period after F+1
+    what = "frame F+2";
+    take_frame(3);
+    if (frame_cycle != first_cycle + QUEUED_PERIOD)
+      fail($sformatf("%s started %0d cycles after F+1, but the frame_period write behind the waiting fill gives %0d",
+                     what, frame_cycle - first_cycle, QUEUED_PERIOD));
+    expect_windows(what, "fills of the full staged set", staged, 1);
+    expect_windows(what, "fills that waited for room", waiting, 0);
+    expect_rest_still(what);
+    finish_run(3);
+  endtask
+
+  // An image window gives its words back to the ring once its frame has
+  // fetched them, also when no frame follows it. Every nibble of this one is
+  // keep, so its frame is the last. More words than the ring holds must then
+  // pass, a host reset's flush must end and raise host_ready again, and a
+  // fill sent after it must drive its first phase.
+  localparam int KEEP_PAIR0 = 20;
+  localparam int KEEP_PAIR1 = 23;
+  localparam int KEEP_ROW0 = 30;
+  localparam int KEEP_ROW1 = 33;
+  localparam int ROOM_WORDS = RING_WORDS + 64;
+  localparam int ROOM_LIMIT = 20000;
+  localparam int ROOM_COLOR = 3;
+
+  task automatic test_image_room();
+    logic [31:0] w[$];
+    logic [3:0] nibbles[$];
+    longint start_words;
+    longint waited;
+    int wrong;
+    logic [1:0] expected;
+
+    variant = 0;
+    power_on();
+    setup();
+    for (int i = 0; i < 2 * (KEEP_PAIR1 - KEEP_PAIR0 + 1) * (KEEP_ROW1 - KEEP_ROW0 + 1); i++)
+      nibbles.push_back(4'd7);
+    add_image(w, KEEP_PAIR0, KEEP_PAIR1, KEEP_ROW0, KEEP_ROW1, nibbles);
+    send_wait(w);
+    take_frame(1);
+    start_number = 1;
+    start_cycle = frame_cycle;
+    note($sformatf("the image window's frame starts at cycle %0d", start_cycle));
+    wait_quiet();
+    wait_cycles(FRAME_CYCLES);
+    require_setup(frames_started == 1, "no frame after the image window's frame");
+
+    // Nop packets, more than the ring holds, in one burst
+    w.delete();
+    for (int i = 0; i < ROOM_WORDS; i++)
+      w.push_back({PKT_NOP, 28'd0});
+    start_words = host_words_accepted;
+    send(w);
+    waited = 0;
+    while (host_busy() && waited < ROOM_LIMIT) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (host_busy()) begin
+      fail($sformatf("the ring took %0d of %0d nop words within %0d cycles after the image window's frame",
+                     host_words_accepted - start_words, ROOM_WORDS, ROOM_LIMIT));
+      host_abort();
+    end else begin
+      note($sformatf("%0d nop words taken in %0d cycles", ROOM_WORDS, waited));
+    end
+    wait_host_cycles(2);
+
+    flush();
+
+    w.delete();
+    add_fill(w, ROOM_COLOR, KEEP_PAIR0, KEEP_PAIR1, KEEP_ROW0, KEEP_ROW1);
+    send_wait(w);
+    take_frame(2);
+    wrong = 0;
+    expected = test_level(variant, 0, ROOM_COLOR, 0);
+    for (int row = KEEP_ROW0; row <= KEEP_ROW1; row++)
+      for (int column = 2 * KEEP_PAIR0; column <= 2 * KEEP_PAIR1 + 1; column++)
+        if (levels[row * COLUMNS + column] != expected)
+          wrong++;
+    if (wrong > 0)
+      fail($sformatf("fill after the host reset (gate_start at cycle %0d): %0d of %0d pixels do not drive phase 0",
+                     frame_cycle, wrong, 2 * (KEEP_PAIR1 - KEEP_PAIR0 + 1) * (KEEP_ROW1 - KEEP_ROW0 + 1)));
+    finish_run(2);
+  endtask
+
   // Run the test named by +test, under a watchdog
   initial begin
     int limit_us;
     #2;
     case (test_name)
       "flush_mask": limit_us = 3600;
+      "queued_register": limit_us = 3200;
       default: limit_us = 2800;
     endcase
     fork
@@ -546,6 +686,8 @@ module window_tb;
     case (test_name)
       "flush_refill": test_flush_refill();
       "flush_mask": test_flush_mask();
+      "queued_register": test_queued_register();
+      "image_room": test_image_room();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);

@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
-"""Write one of the sign-off's surviving mutants into a copy of the RTL.
+"""Write one of the sign-off's surviving mutants, or a named one-line fault,
+into a copy of the RTL.
 
-usage: tb/mutants/apply_mutant.py NUMBER   (run from the root of the copy)
+usage: tb/mutants/apply_mutant.py NUMBER|NAME   (run from the root of the copy)
 
-Each mutant is the sign-off draw's change of that number (doc/mutants.rst),
-written as a source edit so that the mutated chip can be synthesized and
-compared with the unchanged RTL. Mutant 6 is one that the locked bench
-catches; it is the bad input of the comparison. An edit that does not match
-the source exactly once stops the script.
+Each numbered mutant is the sign-off draw's change of that number
+(doc/mutants.rst), written as a source edit so that the mutated chip can be
+synthesized and compared with the unchanged RTL. Mutant 6 is one that the
+locked bench catches; it is the bad input of the comparison. The named
+faults are one-line faults outside the draw, which the window bench's
+queued_register and image_room tests catch (doc/mutants.rst, Faults outside
+the draw). An edit that does not match the source exactly once stops the
+script.
 """
 import re
 import sys
@@ -85,10 +89,33 @@ def mutant_107():
     replace("rtl/window_table.sv", "&& (slot % 2 == 1) == odd_phase", "&& (slot % 2 == 1) == !odd_phase")
 
 
+def register_select_inverted():
+    # the register address loads in every cycle except at a register write's header
+    replace("rtl/command_parser.sv",
+            "if (take_word && state == PARSE_HEADER && header_type == 4'd1) begin",
+            "if (!(take_word && state == PARSE_HEADER && header_type == 4'd1)) begin")
+
+
+def image_kept_at_retire():
+    # the active set's image flag is not cleared when the set retires
+    path = "rtl/window_table.sv"
+    with open(path) as f:
+        text = f.read()
+    old = ("            end else if (retire) begin\n"
+           "                active_has_image <= 1'b0;\n")
+    new = ("            end else if (retire) begin\n"
+           "                ;\n")
+    if text.count(old) != 1:
+        sys.exit(f"{path}: the active image flag's clear at retire found {text.count(old)} times, expected 1")
+    with open(path, "w") as f:
+        f.write(text.replace(old, new))
+
+
 MUTANTS = {"0": mutant_0, "6": mutant_6, "14": mutant_14, "15": mutant_15, "20": mutant_20,
-           "24": mutant_24, "107": mutant_107}
+           "24": mutant_24, "107": mutant_107, "register_select": register_select_inverted,
+           "image_retire": image_kept_at_retire}
 
 if __name__ == "__main__":
     if len(sys.argv) != 2 or sys.argv[1] not in MUTANTS:
-        sys.exit(f"usage: {sys.argv[0]} NUMBER, one of {', '.join(MUTANTS)}")
+        sys.exit(f"usage: {sys.argv[0]} NUMBER|NAME, one of {', '.join(MUTANTS)}")
     MUTANTS[sys.argv[1]]()
