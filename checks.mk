@@ -6,11 +6,13 @@ CHECK_THREADS ?= 3
 ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
 
 .PHONY: check-routed check-routed-fails check-scan-shift check-scan-shift-fails check-reset-x \
-	check-reset-x-fails check-utilization check-utilization-fails check-insertion check-insertion-fails
+	check-reset-x-fails check-utilization check-utilization-fails check-insertion check-insertion-fails \
+	check-wide-space check-wide-space-fails
 
-check-routed: check-scan-shift check-reset-x check-utilization check-insertion
+check-routed: check-scan-shift check-reset-x check-utilization check-insertion check-wide-space
 
-check-routed-fails: check-scan-shift-fails check-reset-x-fails check-utilization-fails check-insertion-fails
+check-routed-fails: check-scan-shift-fails check-reset-x-fails check-utilization-fails check-insertion-fails \
+	check-wide-space-fails
 
 # Netlist simulations
 # A run passes only with exit status 0, the bench's pass line and its
@@ -139,6 +141,31 @@ MUTANT ?= none
 .PHONY: mutant-equiv
 mutant-equiv:
 	$(MUTANT_EQUIV) $(DESIGN_BUILD_DIR)/mutant_equiv/$(MUTANT) $(MUTANT)
+
+# Space beside wide TopMetal2 lines in the sealed, filled GDS: the kit's
+# TM2.bR, 5.0 um beside a line wider than 5.0 um over a run of more than
+# 50.0 um (flow/check_wide_space.py)
+CHECK_WIDE_SPACE = python3 flow/check_wide_space.py --layer 134/0 --width 5.0 --space 5.0 --run 50.0 --name TM2.bR
+
+check-wide-space:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_WIDE_SPACE) --gds $(FINAL_GDS) --report $(CHECKS_DIR)/wide_space.txt
+
+# Two wide lines 3 um apart over 200 um fail, and so do a GDS without the
+# layer and a missing GDS; 5 um apart, a 40 um run and 4 um lines pass.
+check-wide-space-fails:
+	python3 flow/wide_space_cases.py $(CHECKS_DIR)/wide_space_cases
+	! $(CHECK_WIDE_SPACE) --gds $(CHECKS_DIR)/wide_space_cases/close.gds > $(CHECKS_DIR)/wide_space_close.log
+	grep -q '^FAIL check-wide-space: 1 places of TM2.bR' $(CHECKS_DIR)/wide_space_close.log
+	! $(CHECK_WIDE_SPACE) --gds $(CHECKS_DIR)/wide_space_cases/no_tm2.gds > $(CHECKS_DIR)/wide_space_no_tm2.log
+	grep -q '^FAIL check-wide-space: .* has no layer 134/0' $(CHECKS_DIR)/wide_space_no_tm2.log
+	! $(CHECK_WIDE_SPACE) --gds $(CHECKS_DIR)/wide_space_cases/missing.gds > $(CHECKS_DIR)/wide_space_missing.log
+	grep -q '^FAIL check-wide-space: cannot read' $(CHECKS_DIR)/wide_space_missing.log
+	for case in apart short narrow; do \
+		$(CHECK_WIDE_SPACE) --gds $(CHECKS_DIR)/wide_space_cases/$$case.gds | grep -q '^PASS check-wide-space' \
+		|| { echo "FAIL $@: case $$case should pass"; exit 1; }; \
+	done
+	@echo "PASS $@: 3 bad inputs fail, 3 good ones pass"
 
 # A window bench test on a copy of the RTL with a one-line fault written in
 # (FAULT = a name or number that tb/mutants/apply_mutant.py takes, or none;

@@ -880,7 +880,10 @@ Power
 -----
 
 A core ring runs just inside the pad ring and is fed by the six VDD and six VSS
-core pads. A mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) stripes
+core pads. Its two lines, 14 um wide on TopMetal1 and TopMetal2, stand 5 um
+apart: the kit asks for 5 um beside a TopMetal2 line wider than 5 um over a run
+of more than 50 um (TM2.bR), and the ring's lines run side by side along the
+whole core. A mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) stripes
 covers the core and joins the ring. The macros block Metal1 to Metal4 and bring
 their supplies out on Metal4 (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to
 VSS), so Metal5 stripes cross each macro over those pins and connect them to

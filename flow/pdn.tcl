@@ -15,10 +15,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the core supply, 90 mW of it in the macros. Fed from the six VDD pads
 # alone, this grid dropped 4 to 6 mV (0.5%) at cells and macros; only the
 # clock gates, which drive their registers unbuffered before the tree, read
-# more. The 10 um straps every 100 um and the 15 um rings keep that margin for
+# more. The 10 um straps every 100 um and the 14 um rings keep that margin for
 # the clock tree and the scan flops.
+# The ring's two lines run beside each other along the whole core. The kit
+# asks for 5 um between TopMetal2 lines when one is wider than 5 um over a
+# run of more than 50 um (TM2.bR), so the lines stand 5 um apart. At 14 um
+# the ring keeps the 37 um depth from the core edge that the pad ring leaves
+# it (4 um offset, two lines and their space), and its outer edge stays 3 um
+# from the I/O cells.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 14.0 -spacings 5.0 \
     -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 10.0 -pitch 100.0 -offset 25.0 \
