@@ -6,9 +6,9 @@ slow corner for setup and the fast corner for hold, in the flow's own view
 unless the record says sign-off.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``--record`` (``make signoff``), and it holds the figures of run 025, the
-sign-off of release 1.1's chip with the window table's close-up after a
-flush (commit 65952af).
+``--record`` (``make signoff``), and it holds the figures of run 026, the
+sign-off of release 1.1's chip with the core ring's lines 5 um apart
+(commit b0b9ab4).
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +247,15 @@ flush (commit 65952af).
      - 1 track on 1 gcell edge
      - 0 router markers; sign-off DRC and LVS pass
      - 829,016 um2 (sign-off)
+   * - :doc:`026_ring_spacing_signoff`
+     - b0b9ab4
+     - make signoff from a clean clone, alone: SIGNOFF PASS and the own checks, with the core ring's lines 5 um apart and the window bench's two new tests
+     - +0.590 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 1 track on 1 gcell edge
+     - 0 router markers; sign-off DRC and LVS pass; no TM2.bR place (own check)
+     - 829,596 um2 (sign-off)
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013

@@ -21,11 +21,14 @@ clock gates and the clock buffers of size 8 or more, each with the gate or pad
 at the root of its tree. Many logic cells carry flat names after synthesis,
 and those are counted in the unit of most cells on their nets.
 
-The power grid has not changed since run 010. ``flow/pdn.tcl`` and
-``flow/pad_straps.tcl`` last changed in commit 9ce1916, before the build of
-run 010, and the three layouts below carry the same 67 TopMetal1 and 69
-TopMetal2 stripe shapes of 10 um and 376 Metal5 stripes over the macros.
-With the larger pad ring of run 013 the feed points moved by up to 27 um.
+The stripes of the power grid have not changed since run 010:
+``flow/pdn.tcl`` and ``flow/pad_straps.tcl`` changed in commit 9ce1916,
+before the build of run 010, and the layouts below carry the same 67
+TopMetal1 and 69 TopMetal2 stripe shapes of 10 um and 376 Metal5 stripes
+over the macros. With the larger pad ring of run 013 the feed points moved
+by up to 27 um. From run 026 on (commit b0b9ab4) the core ring's two lines
+are 14 um wide and 5 um apart, where they were 15 um wide and 3 um apart;
+the feed points stay where they were.
 
 Drops and hot spots
 -------------------
@@ -143,6 +146,32 @@ fast corner.
          Under the BIST activity the same nodes read 1.292 and 1.466 mV.
      - +0.661
      - +0.086
+
+   * - Run 026, the core ring's lines 14 um wide and 5 um apart (kit rule
+       TM2.bR), a power grid change; stripes, straps and feed points as
+       before. ``make signoff`` from a clean clone of commit b0b9ab4, then
+       ``make ir-record`` on its build, 52.3 mW analysed.
+     - 2.848
+     - 2.698
+     - * VDD 1 (1796.6, 2252.9), 2.848 mV: ``u_lane_1``, ``u_mbist`` and
+         ``u_wave_1``'s logic, a buf_8 of the ``u_gate_lanes`` tree at 39.2
+         um. ``u_wave_1`` 367 um away.
+       * VDD 2 (1194.2, 1670.8), 2.827 mV: ``u_charge``, 49.8 um from bank
+         1, an inv_16 of the ``u_gate_west`` tree at 5.4 um.
+       * VDD 3 (1772.2, 1330.6), 2.706 mV: ``u_parser`` and ``u_ring``, a
+         buf_8 of the core tree at 1.9 um. ``u_wave_0`` 221 um away.
+       * VSS 1 (1933.4, 2256.7), 2.698 mV: ``u_mbist``, the datapath and
+         ``u_row_output``, a buf_8 of the ``u_gate_lanes`` tree at 4.5 um.
+         ``u_wave_1`` 363 um away.
+       * VSS 2 (1721.8, 1651.9), 2.505 mV: ``u_charge``, ``u_parser`` and
+         ``u_fetch``, a buf_16 of the ``u_gate_lanes`` tree at 7.2 um.
+       * VSS 3 (1619.5, 1198.3), 2.349 mV: ``u_wave_0``'s logic and the
+         datapath.
+       * No virus spot lies over a macro. The ring's change sits outside
+         the rows; the drops stay within 0.05 mV of run 025's (2.825 and
+         2.651 mV).
+     - +0.590 (sign-off)
+     - +0.057 (sign-off)
 
 Runs 010 and 012 take the IR outputs of ``make power``. Run 013's come from a
 sign-off run of the ir check on the virus run of the build of commit 2350f13,

@@ -11,25 +11,26 @@ clocked at 85 MHz.
 ![Routed chip: eight state banks in two paired columns, the waveform tables
 and lanes in the center column, the target ring above the south pads](doc/layout.png)
 
-The routed, sealed and filled 1.1 chip of run 025 (commit 65952af), 3,880 um
+The routed, sealed and filled 1.1 chip of run 026 (commit b0b9ab4), 3,880 um
 square, with the window table's close-up after a host flush, the `test_mode`
-pad buffer and the bank 4 diode.
+pad buffer, the bank 4 diode and the core ring's two lines 5 um apart.
 
-**Status: release 1.1's chip with the window table's close-up after a host
-flush is signed off whole: `make signoff` as one call from a clean clone of
-commit 65952af gives SIGNOFF PASS, and the own checks pass on the same build
-(run 025).** The close-up (87940e5) lets new windows fill the staged set up
-to 40 again after a host reset drops staged image windows; before it, the
-dropped slots stayed counted until the next frame. Its test is the window
-bench (`tb/window_tb.sv`), which fails on the RTL before the mend. The layout
-is a new run of the same flow scripts, with the buffer near the `test_mode`
-pad (run 020) and the antenna diode at bank 4's BIST address pin (run 021).
-The idle run draws 0.731 mW against the release's 1.0 mW. `signoff run
---release` on the same build gives SIGNOFF FAIL on mutants alone (23 of 30
-at the pins, bar 26), as on the builds before the mend (runs 019, 022 and
-024): every other check passes, DRC, LVS and the record among them. Release
-1.1 is not declared. The open items are in `tb/pending` and under "Open" below.
-Release 1.0 (commit 34a7c35) stays signed off and buildable.
+**Status: release 1.1's chip with the core ring's two lines 5 um apart is
+signed off whole: `make signoff` as one call from a clean clone of commit
+b0b9ab4 gives SIGNOFF PASS, and the own checks pass on the same build (run
+026).** The ring's TopMetal2 lines now keep the kit's 5 um beside a line
+wider than 5 um over a run of more than 50 um (TM2.bR); the own check
+`check-wide-space` measures that space in the GDS, since the sign-off's DRC
+passed the 3 um ring of run 025. The RTL is that of 87940e5, with the window
+table's close-up after a host flush. The window bench (`tb/window_tb.sv`)
+tests the close-up, a register write held behind a window that waits for
+room in the staged set, and the ring's room after an image window's frame.
+The idle run draws 0.734 mW against the release's 1.0 mW. `signoff run
+--release` gave SIGNOFF FAIL on mutants alone (23 of 30 at the pins, bar 26)
+on run 025's build, with the same RTL and draw; every other check passed,
+DRC, LVS and the record among them. It was not run on run 026's build.
+Release 1.1 is not declared. The open items are in `tb/pending` and under
+"Open" below. Release 1.0 (commit 34a7c35) stays signed off and buildable.
 
 ## Release 1.1: idle power
 
@@ -43,38 +44,40 @@ throughput are unchanged; the specification's Idle gates section
 (`doc/specification.rst`) gives the always-on set, the opening rule, the
 drain time and the paths between always-on and gated registers.
 
-Figures of release 1.1 come from run 025, `make signoff` from a clean clone
-of commit 65952af (RTL of 87940e5, with the window table's close-up), and
-from run 023, the sign-off of 4f47a79 before the close-up (RTL frozen at
-1f2458a); release 1.0's from run 015.
+Figures of release 1.1 come from run 026, `make signoff` from a clean clone
+of commit b0b9ab4 (RTL of 87940e5, core ring's lines 5 um apart), and from
+run 025, the same RTL with the 3 um ring (commit 65952af); release 1.0's
+from run 015. Run 023 (4f47a79, before the close-up) is in `runs/`.
 
-| Target | Limit | Release 1.0 (run 015) | 1.1, 4f47a79 (run 023) | 1.1 with the close-up, 65952af (run 025) |
+| Target | Limit | Release 1.0 (run 015) | 1.1 with the close-up, 65952af (run 025) | 1.1 with the 5 um ring, b0b9ab4 (run 026) |
 |---|---|---|---|---|
-| Idle run, standard-cell power (typical corner, own power script) | at most 1.0 mW (release 1.1) | 4.54 mW | 0.721 mW | 0.731 mW |
+| Idle run, standard-cell power (typical corner, own power script) | at most 1.0 mW (release 1.1) | 4.54 mW | 0.731 mW | 0.734 mW |
 | Idle share of the workload's standard-cell power | at most 15% | 13.6% | 2.1% | 2.1% |
-| core_clk insertion delay from the pad (own check) | at most 3.5 ns | 3.044 ns | 2.978 ns | 3.188 ns |
+| core_clk insertion delay from the pad (own check) | at most 3.5 ns | 3.044 ns | 3.188 ns | 3.065 ns |
 | Frame time of the workload (`frame_cycles`) | at most 15,250 cycles | 15,250 | 15,250 | 15,250 |
 | Memory BIST on all 11 macros (`bist_cycles`) | at most 50,000 cycles | 46,087 | 46,087 | 46,087 |
-| Setup and hold, func, shift and bist, every corner | closed | +0.909 / +0.072 ns | +0.559 / +0.076 ns, 54 of 54 items | +0.582 / +0.052 ns, 54 of 54 items |
-| Static IR at 1.25 times the virus power | at most 24 mV per rail | 2.704 / 2.634 mV | 2.865 / 2.702 mV | 2.825 / 2.651 mV |
-| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 2.046 / 1.871 mV | 2.122 / 1.927 mV | 2.151 / 1.845 mV |
-| Power virus the highest-power run (core supply) | highest | 51.16 mW, next images 47.53 | 52.07 mW, next images 48.34 | 52.17 mW, next images 48.37 |
-| Scan shift through every chain | every bit | 8,412 of 8,412 | 8,416 of 8,416 | 8,420 of 8,420 |
+| Setup and hold, func, shift and bist, every corner | closed | +0.909 / +0.072 ns | +0.582 / +0.052 ns, 54 of 54 items | +0.590 / +0.057 ns, 54 of 54 items |
+| Static IR at 1.25 times the virus power | at most 24 mV per rail | 2.704 / 2.634 mV | 2.825 / 2.651 mV | 2.848 / 2.698 mV |
+| Static IR at 1.25 times the BIST power | at most 24 mV per rail | 2.046 / 1.871 mV | 2.151 / 1.845 mV | 2.151 / 1.845 mV |
+| Power virus the highest-power run (core supply) | highest | 51.16 mW, next images 47.53 | 52.17 mW, next images 48.37 | 52.32 mW, next images 48.54 |
+| Scan shift through every chain | every bit | 8,412 of 8,412 | 8,420 of 8,420 | 8,420 of 8,420 |
 | Control outputs after reset from all-X | none unknown | 0 of 288,000 | 0 of 288,000 | 0 of 288,000 |
-| Utilization of the core | 52% planned | 51.9% | 51.9% | 52.2% |
+| Utilization of the core | 52% planned | 51.9% | 52.2% | 52.2% |
 | Die | 3,855 to 3,900 um square | 3,880 um | 3,880 um | 3,880 um |
-| Mutants, all and control (bars 26 of 30, 14 of 20) | pin-level bench at a release | 26 of 30, 18 of 20 | 24 of 30, 17 of 20 (missed) | 23 of 30, 16 of 20 (missed) |
-| Mutants with the extra benches | | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20 |
-| Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.1% | 99.6%, 98.8% |
+| Mutants, all and control (bars 26 of 30, 14 of 20) | pin-level bench at a release | 26 of 30, 18 of 20 | 23 of 30, 16 of 20 (missed) | 23 of 30, 16 of 20 (missed) |
+| Mutants with the extra benches | | 30 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 98.8% | 99.6%, 98.8% |
 | DRC and LVS of the GDS | clean | pass | pass, sign-off DRC and LVS (26 of 26) | pass, sign-off DRC and LVS (26 of 26) |
+| TopMetal2 space beside wide lines, kit rule TM2.bR (own check `check-wide-space`) | none under 5 um | not measured | 2 places, 3.00 um (ring, measured on a rebuild of 8c2f746) | none |
 | Whole sign-off | SIGNOFF PASS | PASS | PASS, one `make signoff` call | PASS, one `make signoff` call |
-| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (24 of 30 at the pins), run 024 | FAIL on mutants alone (23 of 30 at the pins), run 025 |
+| `signoff run --release` | SIGNOFF PASS | PASS | FAIL on mutants alone (23 of 30 at the pins), run 025 | not run |
 
 How to rebuild either release:
 
     git checkout 34a7c35 && make signoff      # release 1.0
     git checkout 4f47a79 && make signoff      # release 1.1's chip before the close-up (run 023)
     git checkout 65952af && make signoff      # release 1.1's chip with the close-up (run 025)
+    git checkout b0b9ab4 && make signoff      # the same RTL with the core ring's lines 5 um apart (run 026)
 
 ## Release 1.0
 
@@ -185,9 +188,8 @@ placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
 the early sign-off of the placed DEF. The probe bench, the idle gates' bench
 and the window bench run inside the coverage and mutants checks as extra
-benches. It passed in 9 minutes at commit 49842d2, from a clean clone with
-an empty HOME; the commits from f0f75fe to 49842d2 change documents, run
-records, the recorded figures and the pending list only.
+benches. It passed in 12 minutes at commit b0b9ab4, from a clean clone with
+an empty HOME, beside the layout steps of run 026's sign-off.
 
 Other targets:
 
@@ -200,8 +202,10 @@ Other targets:
 | `make ir-record` | IR hot spots of the virus and BIST runs, with a map of each rail |
 | `make idle-breakdown` | standard-cell power of the idle run by unit and clock segment, and the registers clocked in it |
 | `make signoff` | a clean rebuild, the whole sign-off with its figures recorded in `runs/signoff.csv`, and the own checks |
-| `make own-checks` | scan, reset, utilization, insertion delay, power and IR checks of the routed chip |
+| `make own-checks` | scan, reset, utilization, insertion delay, TopMetal2 space beside wide lines, power and IR checks of the routed chip |
 | `make check-scan` | the scan chains of the routed chip |
+| `make check-wide-space` | the kit's TM2.bR space (5 um beside a TopMetal2 line wider than 5 um over more than 50 um) in the sealed, filled GDS |
+| `make fault-bench FAULT=... TEST=...` | one window bench test on a copy of the RTL with a named fault written in (`tb/mutants/apply_mutant.py`); passes when the test catches it |
 
 Results go to `build/`. The project needs the sign-off command `signoff`, the
 IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`,
@@ -287,6 +291,20 @@ Release 1.1:
   earliest (15,259 to 15,264 cycles): the interface and the specification now
   say so, where they had named the rightmost pair and a decision at the last
   pair's flag. The RTL is unchanged.
+- The core ring's two TopMetal2 lines keep the kit's TM2.bR space: 14 um
+  wide and 5 um apart (b0b9ab4), where 15 um lines 3 um apart broke it at
+  (1939.92, 338.60) and (1939.92, 3539.68). The own check `check-wide-space`
+  finds those two places on a rebuild of the old ring and none on run 026's
+  GDS, and fails on its small bad layouts; the sign-off's DRC passed run
+  025's 3 um ring as it passes run 026's.
+  The chip was laid out anew and signed off whole (run 026).
+- Two one-line faults at the pins have tests in the window bench, with no
+  RTL change: queued_register catches the parser's register address loading
+  in every cycle but at a register header (a register write held in the
+  ring behind a waiting window is lost), and image_room catches the active
+  set's image flag kept at retire (the ring's room never comes back after
+  an image window's last frame, and a host reset's flush never ends). `make
+  fault-bench` shows each caught (run 026); `doc/mutants.rst` lists both.
 
 Release 1.0:
 
@@ -342,7 +360,7 @@ Release 1.1:
 
 - At a release only the pin-level bench counts for mutants. On the draw of
   the mended RTL it catches 23 of 30 (bar 26) and 16 of 20 in the control
-  logic (run 025). Four survivors change only clock-gate enables and a drain
+  logic (runs 025 and 026). Four survivors change only clock-gate enables and a drain
   count, argued power-only, and the probe bench catches them; two are stuck
   bits of the close-up, which the window bench catches; the close-up's term
   in the match gate's enable survives every bench of the sign-off and is
@@ -357,8 +375,18 @@ Release 1.1:
 - The close-up's phase inverted (control mutant 107) survives every bench;
   it ends with the same windows in the same order within the same bound.
 - The repair's noise estimate flags the `core_rst_n` pad's net after global
-  routing in run 025 (0.63 of the supply) and no net after detailed
-  routing; it was read, not changed.
+  routing in run 026 (0.64 of the supply; 0.63 in run 025) and no net after
+  detailed routing; it was read, not changed.
+- The hand-off views and notes (`doc/handoff.rst`) describe run 025's
+  layout; they were not rebuilt on run 026's, whose core ring lines are
+  5 um apart and whose placement and routing differ.
+- The pin-level bench, locked in this job, passes with either of the two
+  one-line faults above (its 12 runs, once each in the simulator, run 026).
+  Only the window bench catches them, and it does not count at a release.
+- The kit's TM2.bR is measured by the own check alone: the sign-off's DRC
+  passed the 3 um ring of run 025, and the kit's deck run by hand on its
+  topmetal2 table in deep mode reported no marker on a rebuild of that
+  ring (run 026).
 - A held host reset keeps the core gate open (DR-29): the interface tells the
   board to release it before the label idles, and the idle gates' bench now
   tests that behaviour; the power cost stays.
