@@ -256,6 +256,15 @@ sign-off of release 1.1's chip with the core ring's lines 5 um apart
      - 1 track on 1 gcell edge
      - 0 router markers; sign-off DRC and LVS pass; no TM2.bR place (own check)
      - 829,596 um2 (sign-off)
+   * - :doc:`027_handoff_views`
+     - 2a887e8
+     - make handoff and make hop-timing in a clean clone: the hand-off views of run 026's layout (routed DEF equal byte for byte)
+     - n/a (run 026's layout)
+     - n/a
+     - hop +0.256
+     - n/a (run 026's layout)
+     - no TM2.bR place in the views' GDS (own check)
+     - n/a (run 026's layout)
    * - :doc:`ir_record`
      - 646683f
      - IR hot spots of runs 010, 012 and 013
