@@ -42,9 +42,9 @@ Results
 The window table's close-up after a flush (87940e5) brought new code, so the
 draw differs from release 1.1's first draw. By the pin-level bench alone, 23
 of 30 mutants over all modules and 16 of 20 in the control logic are caught;
-with the three extra benches, 29 of 30 and 18 of 20 (run 025). The bars are
-26 of 30 and 14 of 20 at least, so at a release the pin-level bench misses
-the first bar by three. The locked bench cannot change within release 1.1.
+with the three extra benches, 29 of 30 and 18 of 20 (runs 025 and 026). The
+bars are 26 of 30 and 14 of 20 at least, so at a release the pin-level bench
+misses the first bar by three. The locked bench cannot change within release 1.1.
 
 .. list-table::
    :header-rows: 1

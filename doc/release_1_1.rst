@@ -34,13 +34,16 @@ idles, since a held host reset keeps the core clocked, and change
 Figures
 -------
 
-From run 025, ``make signoff`` as one call from a clean clone of commit
-65952af (the window table's close-up, a buffer near the ``test_mode`` pad
-and an antenna diode at bank 4), which gave SIGNOFF PASS (29 checks, DRC,
-LVS and lock included) with the own checks passing on the same build. Run
-023 (commit 4f47a79) signed off the chip before the close-up, and run 019
-(commit 5572050) was the first sign-off of the 1.1 chip, before the pad
-buffer and the diode.
+From run 026, ``make signoff`` as one call from a clean clone of commit
+b0b9ab4 (the window table's close-up, a buffer near the ``test_mode`` pad,
+an antenna diode at bank 4, and the core ring's two TopMetal2 lines 14 um
+wide and 5 um apart, as the kit's rule TM2.bR asks), which gave SIGNOFF
+PASS (29 checks, DRC, LVS and lock included) with the own checks passing on
+the same build. This is the layout of the hand-off views. Run 025 (commit
+65952af) signed off the same RTL with the ring's lines 3 um apart, run 023
+(commit 4f47a79) the chip before the close-up, and run 019 (commit 5572050)
+was the first sign-off of the 1.1 chip, before the pad buffer and the
+diode.
 
 .. list-table::
    :header-rows: 1
@@ -50,13 +53,16 @@ buffer and the diode.
      - 1.1 (run 019)
      - 1.1 (run 023)
      - 1.1 (run 025)
+     - 1.1 (run 026)
    * - idle run, standard-cell power (typical corner)
      - 4.54 mW
      - 0.719 mW
      - 0.721 mW
      - 0.731 mW
+     - 0.734 mW
    * - idle share of the workload
      - 13.6%
+     - 2.1%
      - 2.1%
      - 2.1%
      - 2.1%
@@ -65,16 +71,19 @@ buffer and the diode.
      - 2.767 ns
      - 2.978 ns
      - 3.188 ns
+     - 3.065 ns
    * - setup and hold, worst (sign-off)
      - +0.909 / +0.072 ns
      - +0.577 / +0.077 ns
      - +0.559 / +0.076 ns
      - +0.582 / +0.052 ns
+     - +0.590 / +0.057 ns
    * - static IR at 1.25 times the virus power
      - 2.704 / 2.634 mV
      - 2.804 / 2.711 mV
      - 2.865 / 2.702 mV
      - 2.825 / 2.651 mV
+     - 2.848 / 2.698 mV
 
 Not yet done
 ------------
@@ -83,5 +92,7 @@ Release 1.1 is not declared. ``signoff run --release`` gave SIGNOFF FAIL
 on mutants alone on the builds of runs 019 and 022, and again on run 023's
 build (run 024, where DRC, LVS and the record pass). On the build of the
 mended RTL it fails the same way (run 025): the pin-level bench catches 23
-of 30 against the release bar of 26, and every other check passes. The survivors are listed
-in :doc:`mutants`. The locked bench cannot change within this release.
+of 30 against the release bar of 26, and every other check passes. Run
+026's draw is the same, and its pin-level bench catches 23 of 30 as well;
+the release run was not run on run 026's build. The survivors are listed in
+:doc:`mutants`. The locked bench cannot change within this release.

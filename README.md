@@ -29,6 +29,7 @@ The idle run draws 0.734 mW against the release's 1.0 mW. `signoff run
 --release` gave SIGNOFF FAIL on mutants alone (23 of 30 at the pins, bar 26)
 on run 025's build, with the same RTL and draw; every other check passed,
 DRC, LVS and the record among them. It was not run on run 026's build.
+The hand-off views (`make handoff`) are built on this layout (run 027).
 Release 1.1 is not declared. The open items are in `tb/pending` and under
 "Open" below. Release 1.0 (commit 34a7c35) stays signed off and buildable.
 
@@ -259,9 +260,13 @@ Release 1.1:
   clean clone of 4f47a79, with no other sign-off beside it, gives SIGNOFF
   PASS (29 checks, DRC, LVS and lock included) and the own checks pass on
   the same build (run 023).
-- Hand-off views built on a build of 65952af whose routed DEF equals run
-  025's byte for byte; the hand-off notes (`doc/handoff.rst`) describe that
-  layout: pads, scan chains, hop timing, scan shift, power and IR.
+- Hand-off views of run 026's layout (`make handoff` and `make hop-timing`
+  in a clean clone of 2a887e8, which has b0b9ab4's RTL, constraints and
+  layout scripts): the routed DEF equals run 026's byte for byte and
+  `check-wide-space` passes on the GDS among the views (run 027). The
+  hand-off notes (`doc/handoff.rst`) describe that layout: pads, scan
+  chains, hop timing, scan shift, power and IR; the release note of 1.1
+  (`doc/release_1_1.rst`) gives its figures.
 - The rise of core_clk insertion from 2.767 ns (run 019) to 2.978 ns is read
   from the tree (`make clock-gate-arrivals`, run 023): every gate group ends
   0.04 to 0.21 ns later, because the tree builder made a tree one level
@@ -379,9 +384,6 @@ Release 1.1:
 - The repair's noise estimate flags the `core_rst_n` pad's net after global
   routing in run 026 (0.64 of the supply; 0.63 in run 025) and no net after
   detailed routing; it was read, not changed.
-- The hand-off views and notes (`doc/handoff.rst`) describe run 025's
-  layout; they were not rebuilt on run 026's, whose core ring lines are
-  5 um apart and whose placement and routing differ.
 - The pin-level bench, locked in this job, passes with either of the two
   one-line faults above (its 12 runs, once each in the simulator, run 026).
   Only the window bench catches them, and it does not count at a release.
