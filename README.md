@@ -189,10 +189,10 @@ placed-design check (legal placement, fixed macros, every supply pin on a
 supply net); the equivalence proof of the placed netlist against the RTL; and
 the early sign-off of the placed DEF. The probe bench, the idle gates' bench
 and the window bench run inside the coverage and mutants checks as extra
-benches. It passed in 12 minutes at commit 090bbec, from a clean clone with
+benches. It passed in 13 minutes at commit f40bec6, from a clean clone with
 an empty HOME, alone, and at b0b9ab4 beside the layout steps of run 026's
-sign-off; 090bbec changes only the README, run records, the recorded
-figures and the layout picture.
+sign-off; the commits after b0b9ab4 change only the README, the notes in
+`doc/`, run records, the recorded figures and the layout picture.
 
 Other targets:
 
